@@ -11,6 +11,7 @@
     "rtl/phv_contexts.v",
     "rtl/phv_issue.v",
     "rtl/phv_update.v",
+    "rtl/phv_lane_merge.v",
     "rtl/phv_bank_slice.v",
     "rtl/phv_meta_slice.v",
     "rtl/phv_key_xbar.v",
@@ -20,16 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "phv_file_tb",
-    "files": ["tb/phv_file_tb.sv"],
+    "files": [
+      "tb/phv_file_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -46,9 +69,26 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/phv_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/phv_file_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_packet", "claimed": 12},
-  "lineage": {"kind": "own", "documents": ["Reducing the Complexity of the Register File in Dynamic Superscalar Processors", "Compilation for Delay Impact Minimization in VLIW Embedded Systems"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/phv_file_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_packet",
+    "claimed": 12
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Reducing the Complexity of the Register File in Dynamic Superscalar Processors",
+      "Compilation for Delay Impact Minimization in VLIW Embedded Systems"
+    ]
+  }
 }

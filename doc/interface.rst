@@ -661,7 +661,7 @@ The port uses a four-phase handshake on ``reg_clk``.
    may follow as soon as ``reg_ack`` is low.
 
 The latency is not fixed, because the clocks are asynchronous. From the
-structure it is about three ``reg_clk`` periods plus three ``clk`` periods
+structure it is about three ``reg_clk`` periods plus four ``clk`` periods
 from ``reg_req`` to ``reg_ack`` (an estimate), and a testbench must wait for
 ``reg_ack``.
 

@@ -500,7 +500,14 @@ dropped. A beat with ``hdr_in_sop`` in the middle of a header restarts the
 header in the same context, so the partial header is abandoned and no context
 is lost.
 
-Beats go into a two-beat buffer. From there, each beat is written into its 8
+Beats go into a two-beat buffer. The entry that the next beat will fill
+loads ``hdr_in_data`` and ``hdr_in_meta`` in every cycle in which
+``hdr_in_ready`` is high, whether a beat comes or not, and the buffer moves on
+to the other entry only when a beat is taken. The entry's clock-gate enable
+is then a flop output. In the first clock-tree run, an enable taken from
+``hdr_in_valid`` missed setup by 85 ps, because the gates sit near the root
+of their 600-flop subtrees and are clocked about 230 ps ahead of the flops
+that the input budget is counted from. From there, each beat is written into its 8
 banks (full 64-bit words) and into its metadata macro (a 32-bit masked write),
 bank by bank as the write ports are free. Every macro takes arrival writes in
 beat order: when both buffered beats need one bank, the older beat writes it
@@ -572,9 +579,13 @@ four-phase handshake. The crossing is built as follows.
 * Address, write flag and write data sit in a ``reg_clk`` holding register with
   no reset. It is stable while the request level is high, so the core side
   samples it once it sees the level (a qualified crossing).
-* The core side answers with a done level, carried into ``reg_clk`` by
+* The core side takes the address into a ``clk`` register at the access
+  edge, reads the profile word or status register from there at the next
+  edge, and then answers with a done level, carried into ``reg_clk`` by
   ``phv_sync``. Read data is held in a ``clk`` register that is stable while
-  done is high.
+  done is high. The profile read multiplexer is thus timed as an ordinary
+  core path, and it can be placed with the profiles rather than with the
+  register port.
 * ``reg_ack`` falls only after the core side has also let go of done, so a new
   request may follow as soon as ``reg_ack`` is low.
 

@@ -184,6 +184,9 @@ module phv_arrival (
     end
 
     // beat storage
+    // The entry at the tail loads in every ready cycle, beat or not, so its
+    // clock-gate enable comes from flops only. A free entry holds nothing
+    // that is read, and the tail moves on only when a beat is pushed.
     genvar entry;
     generate
         for (entry = 0; entry < 2; entry = entry + 1) begin : beat_entry
@@ -195,7 +198,7 @@ module phv_arrival (
 
             phv_clock_gate gate (
                 .clk         (clk),
-                .enable      (push_entry[entry]),
+                .enable      (ready_reg && tail == entry),
                 .test_enable (test_enable),
                 .gated_clk   (entry_clk)
             );

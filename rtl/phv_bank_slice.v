@@ -34,10 +34,8 @@ module phv_bank_slice #(
     localparam [6:0] SLOT_BASE = 4 * BANK;
     localparam [0:0] UPPER = BANK >= 8;
 
-    reg  [63:0] merge_data;
-    reg  [63:0] merge_mask;
-    reg         taken;
-    reg         hit;
+    wire [63:0] merge_data;
+    wire [63:0] merge_mask;
 
     reg         macro_read;
     reg  [6:0]  macro_address;
@@ -51,26 +49,16 @@ module phv_bank_slice #(
     wire [63:0] write_data;
     wire [63:0] write_mask;
 
-    integer byte_index;
-    integer lane;
-
     // lane merge
-    always @* begin
-        merge_data = 64'd0;
-        merge_mask = 64'd0;
-        taken = 1'b0;
-        hit = 1'b0;
-        for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin
-            taken = 1'b0;
-            for (lane = 7; lane >= 0; lane = lane - 1) begin
-                hit = lane_enable[2*lane + byte_index%2] && lane_slot[7*lane +: 7] == {SLOT_BASE[6:2], byte_index[2:1]};
-                if (hit && !taken)
-                    merge_data[8*byte_index +: 8] = lane_data[16*lane + 8*(byte_index%2) +: 8];
-                taken = taken || hit;
-            end
-            merge_mask[8*byte_index +: 8] = {8{taken}};
-        end
-    end
+    phv_lane_merge #(
+        .SLOT_BASE (SLOT_BASE)
+    ) merge (
+        .lane_slot   (lane_slot),
+        .lane_enable (lane_enable),
+        .lane_data   (lane_data),
+        .merge_data  (merge_data),
+        .merge_mask  (merge_mask)
+    );
 
     // write port
     assign write_enable = update_write || arrival_write;

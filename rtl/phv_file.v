@@ -68,6 +68,7 @@ module phv_file #(
     wire          access;
     wire          access_write;
     wire [7:0]    access_address;
+    wire [7:0]    register_read_address;
     wire [31:0]   access_wdata;
     wire [31:0]   profile_word;
     wire [6:0]    free_count;
@@ -164,6 +165,7 @@ module phv_file #(
         .access_write   (access_write),
         .access_address (access_address),
         .access_wdata   (access_wdata),
+        .read_address   (register_read_address),
         .profile_word   (profile_word),
         .free_count     (free_count),
         .error          (error)
@@ -176,6 +178,7 @@ module phv_file #(
         .access_write   (access_write),
         .access_address (access_address),
         .write_data     (access_wdata),
+        .read_address   (register_read_address),
         .read_word      (profile_word),
         .table_select   (lookup_table),
         .profile        (profile)

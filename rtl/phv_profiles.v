@@ -11,6 +11,7 @@ module phv_profiles (
     input  wire         access_write,
     input  wire [7:0]   access_address,
     input  wire [31:0]  write_data,
+    input  wire [7:0]   read_address,
     output wire [31:0]  read_word,
 
     // extraction pipeline
@@ -70,7 +71,7 @@ module phv_profiles (
         end
     endgenerate
 
-    assign read_word = tables[32*address +: 32];
+    assign read_word = tables[32*read_address[5:0] +: 32];
     assign profile = tables[128*table_select +: 128];
 
 endmodule

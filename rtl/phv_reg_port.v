@@ -2,7 +2,9 @@
 // by a request level and a done level, each through a two-flop synchronizer.
 // The address and write data are held in reg_clk flops and the read data in
 // clk flops, and each side samples the other's register only while the level
-// it has synchronized says that register is stable.
+// it has synchronized says that register is stable. A read takes the held
+// address into a core register first and the read value one edge later, so
+// the only path that crosses is the address register's input.
 module phv_reg_port (
     // register clock side
     input  wire        reg_clk,
@@ -21,6 +23,7 @@ module phv_reg_port (
     output wire        access_write,
     output wire [7:0]  access_address,
     output wire [31:0] access_wdata,
+    output wire [7:0]  read_address,
     input  wire [31:0] profile_word,
     input  wire [6:0]  free_count,
     input  wire [1:0]  error
@@ -38,6 +41,8 @@ module phv_reg_port (
     wire        done_seen;
 
     reg         done_level;
+    reg         read_step;
+    reg [7:0]   core_address;
     reg [31:0]  core_rdata;
     reg [31:0]  read_value;
     wire        request_seen;
@@ -91,28 +96,38 @@ module phv_reg_port (
     );
 
     // An access seen during a core reset waits, so it completes after the reset.
-    assign access = request_seen && !done_level && core_reset_n;
+    assign access = request_seen && !done_level && !read_step && core_reset_n;
     assign access_write = held_write;
     assign access_address = held_address;
     assign access_wdata = held_wdata;
 
+    // The access edge takes the address, and the edge after it the read value
+    // and the done level; a write has taken effect at the access edge.
+    always @(posedge clk) begin
+        if (access)
+            core_address <= held_address;
+    end
+
+    assign read_address = core_address;
+
     always @* begin
-        if (held_address[7:6] == 2'b00)
+        if (core_address[7:6] == 2'b00)
             read_value = profile_word;
-        else if (held_address == STATUS_ADDRESS)
+        else if (core_address == STATUS_ADDRESS)
             read_value = {25'd0, free_count};
-        else if (held_address == ERROR_ADDRESS)
+        else if (core_address == ERROR_ADDRESS)
             read_value = {30'd0, error};
         else
             read_value = 32'd0;
     end
 
     always @(posedge clk) begin
-        done_level <= access || (done_level && request_seen);
+        read_step <= access;
+        done_level <= read_step || (done_level && request_seen);
     end
 
     always @(posedge clk) begin
-        if (access)
+        if (read_step)
             core_rdata <= read_value;
     end
 
