@@ -1,0 +1,118 @@
+=======================================
+Own checks and how each was seen to fail
+=======================================
+
+Three scripts of ours run after layout, beside the ``signoff`` command, from
+``make signoff`` (targets ``scan-shift``, ``four-state`` and ``layout-figures``).
+Each was first run on the clock-tree and global-route trial databases of the
+earlier RTL (run grt-trial), and each was seen to fail on bad copies of its
+input.
+
+Scan shift
+==========
+
+``scripts/scan_shift.sh [netlist or database]`` traces the 16 chains back from
+``scan_out[i]`` to ``scan_in[i]`` (``scripts/scan_chains.py``) and then shifts a
+random pattern through all of them in Icarus (``tb/scan/scan_shift_tb.v``), with
+both clocks at 100 MHz and ``scan_en`` and ``test_mode`` high. A chain must have
+the length of an even split of all flops, change clock only through a lockup
+latch clocked by the right clock, and end no segment on a synchronizer's first
+stage. The first known bit at ``scan_out`` must come after exactly the traced
+length, and every bit after it must equal the input pattern, inverted when the
+length is odd (the SDFH cells have only QN). Flops, latches and clock gates use
+the small models in ``tb/scan/scan_cells.v``, which cannot race the zero-delay
+clock trees. The kit's own sequential models gave the same result, in 2 min
+24 s instead of 71 s.
+
+On the trial's placed netlist (74,872 cells, 9,512 flops) all 16 chains passed
+in 63 s: 594 flops in the even chains and 595 in the odd ones, and chain 7
+carries both lockup latches with the 80 ``reg_clk`` flops between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad copy of that netlist
+     - Result (exit 1)
+   * - SI of ``key_xbar/key_data_reg[30]`` left open
+     - ``has an open input``, ``595 of 9512 flops are on no traced chain``,
+       ``chain  5: FAIL no data at scan_out in 795 cycles``
+   * - SE of one departure flop moved to ``rst_n``
+     - the trace passes, and the shift fails:
+       ``chain 11: FAIL first data after 792 cycles, traced length 595``
+   * - ``scan_lockup_0`` bypassed
+     - ``... (clk) feeds \reg_port/held_write$_DFFE_PP_ (reg_clk) without a lockup latch``
+
+The netlist of the trial's global-route database did not compile, because the
+clock-tree script named each SRAM clock buffer like its output net. The
+buffers are now named ``sram_clock_buffer_N``. With the names changed in a copy,
+all 16 chains passed on that netlist (92,095 cells) in 71 s.
+
+Not checked: the order of flops within a chain (a swap keeps a shift register
+of the same length), shift timing, which is left to STA, and capture.
+
+Four-state simulation
+=====================
+
+``scripts/four_state.sh`` simulates the RTL in Icarus
+(``tb/four_state/four_state_tb.v``) from power-up with every register unknown.
+Both resets are released after 10 cycles of their own clocks, then come 300 idle
+cycles, a core reset alone, 200 idle cycles, a register-port reset alone and
+200 more. The ten control outputs (``hdr_in_ready``, ``hdr_out_valid``,
+``hdr_out_sop``, ``pkt_valid``, ``ext_ready``, ``key_valid``, ``upd_ready``,
+``pt_out_valid``, ``reg_ack``, ``scan_out``) must be 0 or 1 at every sample.
+The data outputs may stay unknown while their valids are low. The script first
+checks that the output lists of the interface document and of ``phv_file``
+agree. On the RTL of this commit: 787 samples, none unknown, 5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad copy of the RTL
+     - Result (exit 1)
+   * - reset of ``out_sop`` removed in ``phv_departure``
+     - ``hdr_out_sop is unknown at 13.320 ns (power-up reset)``, 787 unknown
+   * - ``hdr_out_sop`` renamed in ``phv_file``
+     - ``FOUR STATE FAIL output lists disagree``
+   * - a syntax error in ``phv_issue``
+     - ``FOUR STATE FAIL RTL does not compile``
+
+Not checked: outputs during traffic, and unknown data while a valid is high.
+
+Layout figures
+==============
+
+``scripts/layout_figures.tcl`` (OpenROAD, ``ODB``, ``SDC`` and ``SPEF`` from the
+environment) reports the SLVT share of the standard cells (at most 25%), the area
+of the hold buffers that timing repair inserted (named ``holdN``) over the
+standard-cell area (under 10%), the utilization and outline, and the clock
+insertion delay and skew at the port registers (flops reached from an input or
+reaching an output through logic only) at SS and FF, beside the mean arrival
+that the SDC budgets the ports from. Fill, decap, tap and end-cap cells and the
+macros are not counted as standard cells. The specification gives no limit for
+port-register skew, so those rows are reported only. Without a SPEF the script
+estimates parasitics from placement and says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial database (estimated parasitics)
+     - clock tree
+     - global route
+   * - SLVT
+     - 0.69% (625 of 91,157)
+     - 0.74% (685 of 92,077)
+   * - Hold-buffer area
+     - 9.01% (14,129 buffers)
+     - 9.44% (14,909 buffers)
+   * - Port registers, SS min / mean / max, skew (ps)
+     - 335.5 / 373.8 / 410.6, 75.1
+     - 308.8 / 341.3 / 394.2, 85.4
+
+It failed (exit 1, ``LAYOUT FIGURES FAIL``) on a copy of the clock-tree database
+with every other logic cell swapped to SLVT (``SLVT cells 50.34% ... FAIL``), on
+a missing database, on an unreadable one without libraries, and on a database
+without libraries or SDC (``port register clock figures not measured``). The
+hold-buffer limit has not yet been seen to fail.
