@@ -3,9 +3,9 @@
 SIGNOFF_CONFIG := signoff/phv_file.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all model bench ci ci-flow early clean
+.PHONY: all model bench ci ci-flow early clean signoff own-checks scan-shift four-state layout-figures
 
-all: place
+all: final
 
 # Ordering models (outside CI)
 model:
@@ -27,6 +27,21 @@ ci-flow: place
 
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff-early
+
+# Whole sign-off on the streamed layout, then the project's own checks, which run whatever its verdict
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
+
+own-checks: scan-shift four-state layout-figures
+
+scan-shift: $(FLOW_RESULTS)/6_final.odb
+	scripts/scan_shift.sh $<
+
+four-state:
+	scripts/four_state.sh
+
+layout-figures: $(FLOW_RESULTS)/6_final.odb
+	ODB=$< openroad -no_init -exit -threads 4 scripts/layout_figures.tcl
 
 clean:
 	rm -rf build/flow build/signoff-bench build/signoff-early

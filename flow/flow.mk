@@ -1,4 +1,4 @@
-# Synthesis to placement with OpenROAD-flow-scripts, included by the top-level Makefile
+# Synthesis to GDS with OpenROAD-flow-scripts, included by the top-level Makefile
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK = $(FLOW_ROOT)/build/flow
@@ -13,11 +13,14 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROO
 
 RTL_FILES = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))"))
 
-.PHONY: synth floorplan place check-placed
+.PHONY: synth floorplan place check-placed cts route final
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
@@ -44,11 +47,28 @@ $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.o
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_HOOKS)/pdn.tcl
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_HOOKS)/regions.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_HOOKS)/scan_stitch.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The stock metrics of the tree step are taken before post_cts.tcl, which reports the tree and the
+# repaired timing itself, so they are skipped.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_HOOKS)/cts.tcl $(FLOW_HOOKS)/post_cts.tcl \
+    $(FLOW_HOOKS)/hold_cells.tcl
+	$(ORFS) SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/global_route_repair.tcl
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds ;
 
 check-placed: $(PLACED_ODB)
 	START_DB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_DB=$< MAX_ROUTING_LAYER=$(FLOW_TOP_LAYER) \

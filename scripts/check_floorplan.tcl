@@ -108,24 +108,55 @@ set offset [expr {($meta0_left + $meta1_right) / 2 - ($core_left + $core_width /
 check [expr {abs($offset) <= 1.0 && $row_bottom - $meta0_top >= 5.9}] \
   [format "metadata pair %.2f um off the centre line and %.2f um under the row" $offset [expr {$row_bottom - $meta0_top}]]
 
-# Keep-outs: a soft blockage over every channel beside a pin face
-proc covered {x0 y0 x1 y1} {
-  foreach blockage [$::block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] && [um [$box xMin]] <= $x0 + 0.1 && [um [$box xMax]] >= $x1 - 0.1 &&
-        [um [$box yMin]] <= $y0 + 0.1 && [um [$box yMax]] >= $y1 - 0.1} {
+# Regions: every slice's synthesized logic inside its pair's column, channels included
+proc region_boxes {name} {
+  set region [$::block findRegion $name]
+  if {$region eq "NULL"} {
+    return {}
+  }
+  return [lmap box [$region getBoundaries] {list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]}]
+}
+
+proc inside {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x0 >= $left - 0.001 && $x1 <= $right + 0.001 && $y0 >= $bottom - 0.001 && $y1 <= $top + 0.001} {
       return 1
     }
   }
   return 0
 }
-for {set k 1} {$k < 8} {incr k} {
-  set left [lindex [dict get $banks [expr {$k + 7}]] 3]
-  set right [lindex [dict get $banks $k] 1]
-  check [covered $left $row_bottom $right $row_top] "keep-out over the channel west of pair $k"
+
+for {set k 0} {$k < 8} {incr k} {
+  set boxes [region_boxes pair$k]
+  check [expr {[llength $boxes] == 1}] "region pair$k exists"
+  if {$k > 0 && [llength $boxes] == 1} {
+    set left [lindex [dict get $banks [expr {$k + 7}]] 3]
+    set right [lindex [dict get $banks $k] 1]
+    lassign [lindex [region_boxes pair[expr {$k - 1}]] 0] _ _ split
+    check [expr {[inside [region_boxes pair[expr {$k - 1}]] $left $row_bottom $split $row_top] &&
+                 [inside $boxes $split $row_bottom $right $row_top]}] "channel west of pair $k inside the pair regions"
+  }
 }
-check [covered [expr {$meta0_left - 5.9}] $meta0_bottom $meta0_left $meta0_top] "keep-out west of metadata macro 0"
-check [covered $meta1_right $meta1_bottom [expr {$meta1_right + 5.9}] $meta1_top] "keep-out east of metadata macro 1"
+set meta_boxes [region_boxes metadata]
+check [expr {[llength $meta_boxes] > 0}] "region metadata exists"
+check [expr {[inside $meta_boxes [expr {$meta0_left - 5.9}] $meta0_bottom $meta0_left [expr {min($meta0_top, [lindex $meta_boxes 0 3])}]] &&
+             [inside $meta_boxes $meta1_right $meta1_bottom [expr {$meta1_right + 5.9}] [expr {min($meta1_top, [lindex $meta_boxes 0 3])}]]}] \
+  "channels beside the metadata macros inside their region"
+
+set strays {}
+set grouped 0
+foreach group [$block getGroups] {
+  set boxes [region_boxes [$group getName]]
+  foreach inst [$group getInsts] {
+    incr grouped
+    set box [$inst getBBox]
+    if {![inside $boxes [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
+      lappend strays [$inst getName]
+    }
+  }
+}
+check [expr {$grouped > 0 && [llength $strays] == 0}] "$grouped cells of the region groups inside their regions [lrange $strays 0 3]"
 
 # Pins: each group on its edge, pass-through entry and exit at the same x west of the key pins
 set die [$block getDieArea]

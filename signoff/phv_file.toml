@@ -26,6 +26,8 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+macro_mw.fakeregfile_128x64 = 4.0
+macro_mw.fakeregfile_64x64 = 4.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -106,7 +106,8 @@ proc end_segment {segment chain} {
       return [concat [lreplace $segment $k $k] [list [lindex $segment $k]]]
     }
   }
-  utl::error FLW 843 "Chain $chain has no flop that may end a segment."
+  utl::error FLW 843 "Chain $chain has no flop that may end a segment of [llength $segment]\
+    ([join [lmap flop [lrange $segment 0 3] {[lindex $flop 0] getName}] {, }])."
 }
 
 # North up the west half of a strip and back south down the east half
@@ -168,12 +169,16 @@ for {set i 0} {$i < $chain_count} {incr i} {
   }
 
   # Cut the main path where it passes closest to the other clocks' flops, after a flop
-  # that may end a segment
+  # that may end a segment and ahead of one
   set centre_x [lindex $others [expr {[llength $others] / 2}] 2]
   set centre_y [tcl::mathop::/ [tcl::mathop::+ 0 {*}[lmap flop $others {lindex $flop 3}]] [llength $others]]
+  set last_end [expr {[llength $path] - 1}]
+  while {$last_end > 0 && ![may_end_segment [lindex $path $last_end]]} {
+    incr last_end -1
+  }
   set cut 1
   set best ""
-  for {set k 1} {$k < [llength $path]} {incr k} {
+  for {set k 1} {$k <= $last_end} {incr k} {
     set distance [expr {abs([lindex $path $k 2] - $centre_x) + abs([lindex $path $k 3] - $centre_y)}]
     if {$best ne "" && $distance >= $best || ![may_end_segment [lindex $path [expr {$k - 1}]]]} {
       continue

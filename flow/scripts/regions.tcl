@@ -1,0 +1,153 @@
+# Placement regions: each bank pair's slice logic beside its two macros
+#
+# Timing-driven global placement does not tie a slice's logic to its macro, and one run
+# spread pair 2's slice over the whole core (runs/place_3.rst). Each pair k (banks k and
+# k + 8) gets one region: its column of the bank row, split at the middle of the channels
+# to its neighbours and out to the core edge at the two ends of the row, a band of
+# region_band um above the row, and below it the channel down to the metadata macros'
+# top edge. The metadata pair gets the column under that edge. Regions must not reach
+# over another group's macro, because global placement sees a macro only in its own
+# group: the first version, with 9 um below the row, put pair 4's cells over a metadata
+# macro and the detailed placer could not place them. Sourced as PRE_GLOBAL_PLACE_TCL.
+#
+# The regions are inclusive for the detailed placer, but global placement keeps every
+# other cell out of them, so each is sized for its own logic: a pair's slices have about
+# 300 um2 of cells, and a column 6 um below and 12 um above the row has about 600 um2
+# of free sites.
+# Global placement counts a fixed cell in a region's area only if the cell is in the
+# region's group, so the macros join their group too. It also counts every placement
+# blockage of the core into each region's fixed area, wherever the blockage lies, so
+# the soft blockages of the pin channels, which all lie inside the regions, are removed
+# here; the regions' own density now keeps those channels from filling up.
+
+set region_band 12.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc region_box_um {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc generate_index {name} {
+  if {![regexp {\[(\d+)\\?\]} $name -> index]} {
+    utl::error FLW 821 "No index in name $name."
+  }
+  return $index
+}
+
+# Macros by master, as the macro placement script finds them
+set banks [dict create]
+set metas [dict create]
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 { dict set banks [generate_index [$inst getName]] $inst }
+    fakeregfile_64x64 { dict set metas [generate_index [$inst getName]] $inst }
+  }
+}
+if {[dict size $banks] != 16 || [dict size $metas] != 2} {
+  utl::error FLW 822 "Expected 16 banks and 2 metadata macros, found [dict size $banks] and [dict size $metas]."
+}
+
+# Soft blockages of the pin channels
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 828 "Removed $removed soft blockages of the pin channels."
+
+# Pair columns, in database units
+set band [expr {round($region_band * $dbu)}]
+set columns {}
+for {set k 0} {$k < 8} {incr k} {
+  lassign [region_box_um [dict get $banks $k]] left bottom _ top
+  lassign [region_box_um [dict get $banks [expr {$k + 8}]]] _ _ right _
+  lappend columns [list $left $right $bottom $top]
+}
+set row_bottom [lindex $columns 0 2]
+set row_top [lindex $columns 0 3]
+set meta_top [lindex [region_box_um [dict get $metas 0]] 3]
+
+# Region edges go on the site and row grid: the detailed placer's region check fails a cell
+# on a row that a region edge cuts, which the first version left on 23 metadata cells.
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+
+proc create_region_group {name boxes} {
+  upvar 1 block block core core site_width site_width row_height row_height
+  set region [odb::dbRegion_create $block $name]
+  if {$region eq "NULL"} {
+    utl::error FLW 823 "Region $name exists already."
+  }
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    set x_min [expr {[$core xMin] + round(double($x_min - [$core xMin]) / $site_width) * $site_width}]
+    set x_max [expr {[$core xMin] + round(double($x_max - [$core xMin]) / $site_width) * $site_width}]
+    set y_min [expr {[$core yMin] + int(ceil(double($y_min - [$core yMin]) / $row_height)) * $row_height}]
+    set y_max [expr {[$core yMin] + int(ceil(double($y_max - [$core yMin]) / $row_height)) * $row_height}]
+    odb::dbBox_create $region $x_min $y_min $x_max $y_max
+  }
+  set group [odb::dbGroup_create $region $name]
+  return $group
+}
+
+# Slices by name: bank_slice[k].slice/... and meta_slice[m].slice/...
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^bank_slice\\?\[(\d+)\\?\]\.slice/} $name -> bank]} {
+    dict lappend members pair[expr {$bank % 8}] $inst
+  } elseif {[regexp {^meta_slice\\?\[(\d+)\\?\]\.slice/} $name]} {
+    dict lappend members metadata $inst
+  }
+}
+
+for {set k 0} {$k < 8} {incr k} {
+  lassign [lindex $columns $k] left right
+  if {$k == 0} {
+    set x_min [$core xMin]
+  } else {
+    set x_min [expr {([lindex $columns [expr {$k - 1}] 1] + $left) / 2}]
+  }
+  if {$k == 7} {
+    set x_max [$core xMax]
+  } else {
+    set x_max [expr {($right + [lindex $columns [expr {$k + 1}] 0]) / 2}]
+  }
+  set group [create_region_group pair$k [list [list $x_min $meta_top $x_max [expr {$row_top + $band}]]]]
+  if {![dict exists $members pair$k]} {
+    utl::error FLW 824 "No slice cells found for bank pair $k."
+  }
+  foreach inst [concat [dict get $members pair$k] [list [dict get $banks $k] [dict get $banks [expr {$k + 8}]]]] {
+    $group addInst $inst
+  }
+  utl::info FLW 825 [format "Region pair%d: %d cells, x %.2f to %.2f um, y %.2f to %.2f um." $k \
+    [llength [dict get $members pair$k]] [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
+    [expr {double($meta_top) / $dbu}] [expr {double($row_top + $band) / $dbu}]]
+}
+
+# Metadata column: under the two macros' top edge, with 9 um either side
+lassign [region_box_um [dict get $metas 0]] meta_left
+lassign [region_box_um [dict get $metas 1]] _ _ meta_right
+set margin [expr {round(9.0 * $dbu)}]
+set meta_box [list [expr {$meta_left - $margin}] [$core yMin] [expr {$meta_right + $margin}] $meta_top]
+set group [create_region_group metadata [list $meta_box]]
+if {![dict exists $members metadata]} {
+  utl::error FLW 826 "No metadata slice cells found."
+}
+foreach inst [concat [dict get $members metadata] [dict values $metas]] {
+  $group addInst $inst
+}
+lassign [lmap v $meta_box {expr {double($v) / $dbu}}] x_min y_min x_max y_max
+utl::info FLW 827 [format "Region metadata: %d cells, x %.2f to %.2f um, y %.2f to %.2f um." \
+  [llength [dict get $members metadata]] $x_min $x_max $y_min $y_max]

@@ -1,0 +1,40 @@
+# Global routing setup
+
+# Routing layers
+# The key crossbar at the north centre overflows horizontally with the platform's 25 % reserve on every
+# layer. M4 to M7 have few pin shapes in the way, so their reserve is cut, and M2 and M3, where the
+# detailed router does most of its pin access, keep the stock 25 %. With the slices held beside their
+# macros, vertical demand peaks over the top edge of the bank row between pairs 4 and 6, where only
+# M5 and M7 run over the macros, and at a 10 % reserve 261 gcells still overflowed after ten extra
+# iterations, so the reserve above M3 is 5 %.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.05
+
+# Clock trunk
+# Nets of the clock trees that drive only tree buffers get twice the width and spacing, which keeps their
+# delay and coupling low over the long runs between the leaf clusters. The leaf nets keep default rules.
+create_ndr -name clock_trunk -width { *2 } -spacing { *2 }
+
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$loads > 0 && $sinks == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 831 "Clock trunk rule on $trunk_nets nets."
