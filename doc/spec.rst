@@ -66,8 +66,15 @@ lookups, which is 93.75 Mpps.
      - ``reg_clk`` front end and the handshake crossing
    * - ``phv_passthrough``
      - the two pass-through stages
+   * - ``phv_lane_merge``
+     - the update lane match and byte priority of one macro word, used by
+       both slice types
    * - ``phv_ram_128x64``, ``phv_ram_64x64``, ``phv_clock_gate``, ``phv_sync``
      - wrappers for the macros, the ICG cell and the two-flop synchronizer
+
+The RTL is frozen as of commit 808defc, the RTL of the first routed pass.
+A later change needs a reason from a report, a review or a failing test,
+given in its commit message.
 
 
 Storage map
@@ -647,10 +654,17 @@ Clocking
 ========
 
 ``clk`` has one balanced tree. The macros' clock pins (``rclk`` and ``wclk``,
-both on ``clk``) are sinks of the same tree as the registers, with no skew
-of their own. An early macro clock would come straight off the
-update-to-write stage (section Timing budgets), so hold at the macro inputs is
-met with delay cells instead. ``reg_clk`` has its own small tree for the
+both on ``clk``) are taken off the clock net while the tree is built, so that
+the tree builder does not give them a macro tree of their own. Each macro then
+gets one ``BUFx12`` beside its clock pins, fed from the register tree's buffer
+nearest the registers' mean arrival, which clocks it one buffer and wire after
+the registers. From there a macro is moved to an earlier tap by what its
+inputs need for hold at the fast corner, but never by more than its setup
+slack less a 40 ps reserve for repair. An early macro clock comes straight off
+the update-to-write stage (section Timing budgets), so where that stage has no
+slack, hold at the macro inputs is met with delay cells. The tree is estimated
+on M5 and routed on M4 to M7, with twice the width and spacing on the nets
+that drive only tree buffers. ``reg_clk`` has its own small tree for the
 register-port front end.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``phv_clock_gate``. They

@@ -60,7 +60,11 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_BUFFER_REMOVAL = 1
 
 # Global route
+# The stock repair at this stage stopped after 97 minutes with GRT-0183 (heap underflow) on a clock
+# trunk net during its incremental routing, so the clock nets keep default rules, and the repair of
+# the routed design is left to the ECO stage, which works on extracted parasitics.
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 

@@ -62,8 +62,24 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_HOOKS)/cts.tcl $(F
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/global_route_repair.tcl
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing and slew ECO on the routed database; the final stages take its result as the routed database.
+# ECO=0 takes the routed database as it is.
+ECO ?= 1
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/hold_cells.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+ifeq ($(ECO),0)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+else
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+endif
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

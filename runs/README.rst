@@ -67,6 +67,35 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - 16,637 um2 (57%)
 
+   * - place-4
+     - 808defc
+     - detailed placement
+     - -201.0 (before setup repair)
+     - -17,922
+     - not read
+     - not run
+     - not run
+     - 217.94 x 136.62 um core, 15,323 um2 (51%)
+
+   * - cts-1
+     - 808defc
+     - clock tree
+     - -91.4 (+0.1 before legalization)
+     - -1,889
+     - -29.8 (three SI pins)
+     - not run
+     - not run
+     - 5.7% added by hold repair
+   * - grt-1
+     - 808defc
+     - global route, stopped in repair
+     - -123.9 (in repair)
+     - not read
+     - not read
+     - 0
+     - not run
+     - wire length 1,393,666 um
+
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
 place-2 is with ideal clocks and belongs to the clock tree
@@ -81,3 +110,8 @@ hops). The records:
 * ``place_2.rst``: the placement that meets the clock.
 * ``place_3.rst``: the CI run of the same flow, which did not meet the clock.
 * ``grt_trial.rst``: a first clock tree and global route, and what they showed.
+* ``place_4.rst``: the placement with a region for each bank pair.
+* ``cts_grt_1.rst``: the clock tree and global route of place-4, and the router
+  error that stopped the global-route repair.
+* ``own_checks.rst``: the project's own checks after layout and how each was
+  seen to fail.

@@ -11,30 +11,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.05
 
-# Clock trunk
-# Nets of the clock trees that drive only tree buffers get twice the width and spacing, which keeps their
-# delay and coupling low over the long runs between the leaf clusters. The leaf nets keep default rules.
-create_ndr -name clock_trunk -width { *2 } -spacing { *2 }
-
-set trunk_nets 0
+# Clock nets
+# Incremental global routing during repair stopped with GRT-0183 (heap underflow) on a clock trunk
+# net that carried a non-default rule, so every clock net is routed with the default rule.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr loads
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$loads > 0 && $sinks == 0} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
   }
 }
-utl::info FLW 831 "Clock trunk rule on $trunk_nets nets."

@@ -12,39 +12,37 @@ on ASAP7 for 1.125 GHz at the slow corner with OpenROAD-flow-scripts.
 
 ![Placed layout, one colour per unit](runs/place/phv_file_placed.png)
 
-Placed layout of run place-2 (RTL as of 110c006 without the second low-ready
-cycle, scripts 795d4d7): the bank row of eight back-to-back pairs, the
-metadata pair below it, the key crossbar (red) north of the row.
+Placed layout of run place-4 (RTL 808defc, scripts a115770): the bank row of
+eight back-to-back pairs with each pair's slice logic held beside it (blue),
+the metadata pair below it (green), the key crossbar (red) north of the row.
 
 ## Status
 
-The design is **not signed off**. The RTL, bench and ordering models are
-complete at full size, and the flow reaches detailed placement. One placement
-(place-2) met the clock, but the CI run of the same flow on commit 29fe091
-(place-3), whose RTL differs by one gate, missed it by 1.1 ns on the lane
-broadcast into bank pair 2: nothing yet ties a bank slice's logic to its
-macro, so placed timing is not reproducible. Clock tree, routing, GDS and the
-whole sign-off run have not been done, so every layout and timing target
-that needs them is open. The figures come from the runs named in the table
-(runs/README.rst gives their commits).
+The design is **not signed off**. The RTL is frozen at commit 808defc. The
+flow now runs from synthesis through placement (with a region for each bank
+pair), clock tree and global route; detailed routing, the ECO stage, GDS and
+the whole sign-off run are the open work. The first global-route repair
+stopped with a router error after 97 minutes (runs/cts_grt_1.rst), and setup
+on global-route parasitics was -123.9 ps when it stopped. The figures come
+from the runs named in the table (runs/README.rst gives their commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | +9.6 ps worst slack, 0 TNS after placement (ideal clocks) in place-2; -1,104.5 ps in the CI rerun place-3; not routed | place-2, place-3 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -201 ps placed with ideal clocks before setup repair; +0.1 ps after the tree's repair, -91.4 ps after its legalization; -123.9 ps at global route when the run stopped; not routed | place-4, cts-1, grt-1 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
 | Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; `signoff --early` passes sdc and constrained | place-2 |
 | Max transition | 100 ps | in the constraints; not measured after routing | open |
-| SLVT share | at most 25% of cells | 0.2% (156 of 74,854) after placement | place-2 |
-| Hold buffers | under 10% of cell area | no clock tree yet | open |
-| Outline | 1.6:1, 46% starting utilization | 215.3 x 135.0 um core (1.595), 45.7% | place-2 |
-| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes (68 items) | place-2 |
+| SLVT share | at most 25% of cells | 0.5% (446 of 86,835) after the tree (trial copy of place-4) | cts-1 |
+| Hold buffers | under 10% of cell area | 8.0% after the tree (trial copy of place-4, placement parasitics) | cts-1 |
+| Outline | 1.6:1, 46% starting utilization | 217.94 x 136.62 um core (1.595), 45.7% | place-4 |
+| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes | place-4 |
 | Static IR drop | at most 3% per rail, 4 mW per macro | not analysed | open |
 | Throughput | one packet every 12 cycles | 10.65 cycles per packet (bench workload) | bench |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 only when the match unit breaks its rule (see the specification, section Pipeline) | bench |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
-| Scan | 16 chains, clock gating | 16 chains of 594 to 595 flops, 51 clock gates; no shift simulation yet | place-2 |
-| Size | about 50,000 cells (estimate) | 60,218 cells synthesized at the 48-slot window | synth-w48 |
-| Bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20; 100% lines and branches | bench |
+| Scan | 16 chains, clock gating | 16 chains of 595 to 596 flops (place-4); shift simulation passes on the trial netlist | place-4, own checks |
+| Size | about 50,000 cells (estimate) | 63,481 cells synthesized at the 48-slot window | place-4 |
+| Bench | self-checking, mutants, coverage | 10 runs pass; mutants 29/30 and 20/20; 100% lines and branches | bench |
 
 Open items are listed in `signoff/pending`. Known weaknesses:
 
@@ -56,13 +54,19 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   scratch test measured 14.0 cycles per packet with the departure override
   after two refused cycles (12.4 with the override after eight). The bench's
   workload, which offers extractions as the lookups allow, measures 10.65.
+- One mutant survives: in `phv_lane_merge`, a lane match forced to 1 in the
+  data select only changes write-data bytes whose mask is low, which the
+  macros ignore. No test at the ports can see it, and it is not proved
+  equivalent by the sign-off command.
+- The lane merge is a module of its own and, with hierarchical synthesis, no
+  longer merges with the slice's write multiplexer; synthesis grew by about
+  3,200 cells.
 - Make restarts flow stages by file dates, so a fresh checkout rebuilds every
-  stage.
-- CI takes about 47 minutes (global placement alone 17), over the 20 minutes
+  stage, and a change to `flow/config.mk` restarts the flow at the floorplan.
+- CI takes about 45 minutes (global placement alone 20), over the 20 minutes
   aimed at.
-- A first clock tree and global route (run grt-trial) routed with no overflow
-  but showed the arrival beat-buffer clock-gate enables 89 ps short and hold
-  buffers at 9.4% of cell area.
+- Global routing needs 19 extra iterations to clear its overflow at the top
+  edge of the bank row, and the wire length is 27% above the trial's.
 
 ## Layout of the repository
 
@@ -73,7 +77,7 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 | `model/` | the Python reference model and the Murphi ordering models |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and our stage scripts |
-| `scripts/` | the floorplan check and the layout picture |
+| `scripts/` | the floorplan check, the layout picture and the own checks after layout |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, ports and registers, design review, integration notes, ordering models |
 | `runs/` | the run log and a record of each run that decided something |
@@ -82,7 +86,7 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 
 - `signoff`, the sign-off command of this machine (only SIGNOFF PASS is signed off)
 - OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME` set), the ASAP7 platform
-- Verilator, Python 3
+- Verilator, Icarus Verilog, Python 3
 - rumur (Debian package), for `make model` only
 
 ## Test
@@ -92,4 +96,6 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 This runs `signoff run signoff/phv_file.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement, then the floorplan check and
 `signoff run --early` on the placed database. `make model` runs the ordering
-models (outside CI).
+models (outside CI). `make signoff` builds the layout to GDS and runs the
+whole sign-off and the own checks (scan shift, four-state simulation, layout
+figures).
