@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/phv_file.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all model bench ci ci-flow early clean signoff own-checks scan-shift four-state layout-figures
+.PHONY: all model bench ci ci-flow early clean picture picture-final signoff own-checks scan-shift four-state layout-figures
 
 all: final
 
@@ -50,3 +50,9 @@ clean:
 picture: $(PLACED_ODB)
 	ODB=$< DUMP=build/flow/placed.dump openroad -no_init -exit scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/flow/placed.dump runs/place/phv_file_placed.png 900
+
+# Layout picture of the final database, fill left out (runs/route/phv_file_final.png)
+picture-final: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p runs/route
+	ODB=$< DUMP=build/flow/final.dump openroad -no_init -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/flow/final.dump runs/route/phv_file_final.png 900

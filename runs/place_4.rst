@@ -88,4 +88,11 @@ Global routing of that copy then overflowed at the top edge of the bank row
 between pairs 4 and 6 (261 gcells after ten extra iterations at a 10% reserve
 above M3), where the slices' read data leave the row and only M5 and M7 run
 over the macros. The reserve above M3 is now 5% (``flow/scripts/route.tcl``).
-Not measured: the time of the CI run with regions.
+
+The CI run of commit 3164d43 (``.ci/run`` from a clean clone, empty HOME)
+passed every step it checks and placed the design exactly as this run did: the
+same worst slack (-200.97 ps) and TNS (-17,921.72 ps) on the same endpoint.
+With the regions, the placement no longer depends on where timing-driven
+placement happens to settle a slice. The CI run took 48 minutes 56 seconds,
+of which global placement was 17.5 minutes, against the 20 minutes aimed at
+for the whole run.

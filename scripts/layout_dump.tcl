@@ -10,6 +10,7 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set m [$inst getMaster]
   set name [$m getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} continue
   if {[$m getType] eq "BLOCK"} { set kind macro } \
   elseif {[string match TAPCELL* $name]} { set kind tap } \
   elseif {[string match *DFF* $name] || [string match SDF* $name] || [string match DLL* $name]} { set kind flop } \

@@ -63,8 +63,8 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   3,200 cells.
 - Make restarts flow stages by file dates, so a fresh checkout rebuilds every
   stage, and a change to `flow/config.mk` restarts the flow at the floorplan.
-- CI takes about 45 minutes (global placement alone 20), over the 20 minutes
-  aimed at.
+- CI takes 49 minutes (global placement alone 17.5), over the 20 minutes
+  aimed at. Its placement of commit 3164d43 equalled place-4 exactly.
 - Global routing needs 19 extra iterations to clear its overflow at the top
   edge of the bank row, and the wire length is 27% above the trial's.
 
