@@ -96,6 +96,16 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - wire length 1,393,666 um
 
+   * - grt-2
+     - 808defc
+     - global route (no repair), detailed route running
+     - -249.8 (before repair)
+     - -77,553
+     - -115.2
+     - 0
+     - 99,007 after the first pass
+     - wire length 1,384,019 um
+
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
 place-2 is with ideal clocks and belongs to the clock tree

@@ -1,5 +1,7 @@
 include = "signoff/phv_file.limits.toml"
 design = "design.json"
+# About 90,000 cells after layout, so every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/flow/results/asap7/phv_file/base/1_2_yosys.v"

@@ -19,19 +19,25 @@ the metadata pair below it (green), the key crossbar (red) north of the row.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 808defc. The
-flow now runs from synthesis through placement (with a region for each bank
-pair), clock tree and global route; detailed routing, the ECO stage, GDS and
-the whole sign-off run are the open work. The first global-route repair
-stopped with a router error after 97 minutes (runs/cts_grt_1.rst), and setup
-on global-route parasitics was -123.9 ps when it stopped. The figures come
-from the runs named in the table (runs/README.rst gives their commits).
+flow runs from synthesis through placement (with a region for each bank pair,
+reproduced exactly by CI), clock tree and global route. The first global-route
+repair stopped with a router error after 97 minutes (runs/cts_grt_1.rst), so
+the second run (grt-2, commit 3164d43) routes globally without repair and
+leaves timing and slew to the ECO stage after detailed routing. Its global
+route has no overflow, with setup at -249.8 ps and hold at -115.2 ps on
+global-route parasitics before any repair. Its detailed routing was still
+running when these figures were written: the first of its passes ended with
+99,007 violations after 48 minutes (most of them end-of-line keep-out and
+shorts on M2 to M4). Detailed routing, the ECO, GDS and the whole sign-off
+run are the open work. The figures come from the runs named in the table
+(runs/README.rst gives their commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -201 ps placed with ideal clocks before setup repair; +0.1 ps after the tree's repair, -91.4 ps after its legalization; -123.9 ps at global route when the run stopped; not routed | place-4, cts-1, grt-1 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -201 ps placed with ideal clocks before setup repair; +0.1 ps after the tree's repair, -91.4 ps after its legalization; -249.8 ps at global route before repair; not routed | place-4, cts-1, grt-2 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
 | Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; `signoff --early` passes sdc and constrained | place-2 |
-| Max transition | 100 ps | in the constraints; not measured after routing | open |
+| Max transition | 100 ps | 1,765 pins over the limit after the tree (SS, placement parasitics), worst 248 ps; left to the ECO stage | cts-1 |
 | SLVT share | at most 25% of cells | 0.5% (446 of 86,835) after the tree (trial copy of place-4) | cts-1 |
 | Hold buffers | under 10% of cell area | 8.0% after the tree (trial copy of place-4, placement parasitics) | cts-1 |
 | Outline | 1.6:1, 46% starting utilization | 217.94 x 136.62 um core (1.595), 45.7% | place-4 |
