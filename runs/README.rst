@@ -98,8 +98,8 @@ until a clock tree exists. Area is the core outline and the design area
 
    * - grt-2
      - 808defc
-     - global route (no repair), detailed route running
-     - -249.8 (before repair)
+     - detailed route, stopped in its second pass
+     - -249.8 (global route, before repair)
      - -77,553
      - -115.2
      - 0
@@ -123,5 +123,7 @@ hops). The records:
 * ``place_4.rst``: the placement with a region for each bank pair.
 * ``cts_grt_1.rst``: the clock tree and global route of place-4, and the router
   error that stopped the global-route repair.
+* ``grt_2.rst``: the global route without repair and the first detailed-routing
+  passes.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

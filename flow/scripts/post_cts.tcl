@@ -177,6 +177,12 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper -setup
 repair_hold_with_delay_cells
 
+# Slew after hold repair
+# The first tree left 1,765 pins over the 100 ps limit at SS after hold repair (cts-1), on delay-cell
+# chains and on flops that drive them, so the electrical repair runs once more, then setup.
+repair_design_helper
+repair_timing_helper -setup
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

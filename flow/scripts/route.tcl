@@ -7,8 +7,13 @@
 # macros, vertical demand peaks over the top edge of the bank row between pairs 4 and 6, where only
 # M5 and M7 run over the macros, and at a 10 % reserve 261 gcells still overflowed after ten extra
 # iterations, so the reserve above M3 is 5 %.
+#
+# The first detailed-routing pass then ended with 99,007 violations, most of them on M2 (24,786
+# end-of-line keep-out, 11,457 shorts) and fewer on M3 and M4, while M5 to M7 were 26 to 41 % used,
+# so M2 and M3 keep more room for pin access and the global router moves wires up.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.05
 
 # Clock nets

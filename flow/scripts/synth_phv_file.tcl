@@ -11,6 +11,11 @@ synth -run :fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 
+# The lane merge is a module only so that both slice types share its source. Kept as a module, its last
+# gates could not merge with the slice's write multiplexer, which cost about 3,200 cells (place-4), so it
+# is flattened into the slices.
+setattr -mod -unset keep_hierarchy *phv_lane_merge*
+
 # Generic synthesis
 set synth_options [concat [env_var_or_empty SYNTH_ARGS] \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

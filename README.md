@@ -25,11 +25,13 @@ repair stopped with a router error after 97 minutes (runs/cts_grt_1.rst), so
 the second run (grt-2, commit 3164d43) routes globally without repair and
 leaves timing and slew to the ECO stage after detailed routing. Its global
 route has no overflow, with setup at -249.8 ps and hold at -115.2 ps on
-global-route parasitics before any repair. Its detailed routing was still
-running when these figures were written: the first of its passes ended with
-99,007 violations after 48 minutes (most of them end-of-line keep-out and
-shorts on M2 to M4). Detailed routing, the ECO, GDS and the whole sign-off
-run are the open work. The figures come from the runs named in the table
+global-route parasitics before any repair. Its detailed routing did not converge within the session: the first pass
+ended with 99,007 violations (most of them on M2), and the second was at
+91,183 after 17 minutes when it was stopped (runs/grt_2.rst). A third run,
+with more M2 and M3 reserve, a slew repair after hold repair and the lane
+merge flattened in synthesis (2,615 fewer cells), was started from the
+floorplan. Detailed routing, the ECO, GDS and the whole sign-off run are the
+open work. The figures come from the runs named in the table
 (runs/README.rst gives their commits).
 
 | Target | Specification | Measured | Run |
