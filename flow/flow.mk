@@ -24,51 +24,78 @@ final: $(FLOW_RESULTS)/6_final.gds
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
-# Each stage restarts when its own hook or the stage before it changes
-$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/constraints/phv_file_func.sdc \
+# Stage inputs by content
+# Each stage depends on a stamp that holds the checksums of its own settings and scripts. The stamp
+# is rewritten only when a checksum changes, so a new checkout over an old build folder, whose files
+# all carry new dates, restarts nothing, and an edited file restarts its own stage and the ones after.
+# A stamp that did not exist before is dated back, so that adding one restarts nothing either.
+STAMPS = $(FLOW_WORK)/stamps
+stage_inputs = $(patsubst $(FLOW_ROOT)/%,%,$(filter-out FORCE,$^))
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@cd $(FLOW_ROOT) && md5sum $(stage_inputs) > $@.new
+	@if [ ! -f $@ ]; then mv $@.new $@; touch -d @0 $@; elif cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.md5: $(RTL_FILES) $(FLOW_ROOT)/design.json $(FLOW_ROOT)/constraints/phv_file_func.sdc \
     $(FLOW_ROOT)/flow/synth.mk $(wildcard $(FLOW_HOOKS)/synth_*.tcl)
+$(STAMPS)/floorplan.md5: $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/floorplan.mk \
+    $(FLOW_HOOKS)/floorplan.tcl $(FLOW_HOOKS)/pins.tcl $(FLOW_HOOKS)/scan.tcl
+$(STAMPS)/macros.md5: $(FLOW_HOOKS)/macros.tcl
+$(STAMPS)/tapcell.md5: $(FLOW_HOOKS)/tapcell.tcl
+$(STAMPS)/pdn.md5: $(FLOW_HOOKS)/pdn.tcl
+$(STAMPS)/global_place.md5: $(FLOW_ROOT)/flow/place.mk $(FLOW_HOOKS)/regions.tcl
+$(STAMPS)/place.md5: $(FLOW_ROOT)/flow/place.mk $(FLOW_HOOKS)/scan_stitch.tcl
+$(STAMPS)/cts.md5: $(FLOW_ROOT)/flow/cts.mk $(FLOW_HOOKS)/cts.tcl $(FLOW_HOOKS)/post_cts.tcl $(FLOW_HOOKS)/hold_cells.tcl
+$(STAMPS)/global_route.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/global_route_repair.tcl
+$(STAMPS)/detailed_route.md5: $(FLOW_ROOT)/flow/route.mk
+$(STAMPS)/eco.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/hold_cells.tcl
+$(STAMPS)/final.md5: $(FLOW_ROOT)/flow/final.mk $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
+
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 # The scan step rebuilds every flop under its own name, which leaves the floorplan's
 # written SDC with emptied exceptions, so the synthesis SDC is carried over instead.
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_ROOT)/flow/config.mk \
-    $(FLOW_HOOKS)/floorplan.tcl $(FLOW_HOOKS)/pins.tcl $(FLOW_HOOKS)/scan.tcl
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.md5
 	$(ORFS) do-2_1_floorplan
 	cp $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/2_1_floorplan.sdc
 	$(ORFS) do-2_floorplan.sdc
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_HOOKS)/macros.tcl
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(STAMPS)/macros.md5
 	$(ORFS) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_HOOKS)/tapcell.tcl
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(STAMPS)/tapcell.md5
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_HOOKS)/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.md5
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_HOOKS)/regions.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/global_place.md5
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_HOOKS)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(STAMPS)/place.md5
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # The stock metrics of the tree step are taken before post_cts.tcl, which reports the tree and the
 # repaired timing itself, so they are skipped.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_HOOKS)/cts.tcl $(FLOW_HOOKS)/post_cts.tcl \
-    $(FLOW_HOOKS)/hold_cells.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.md5
 	$(ORFS) SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/global_route_repair.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/global_route.md5
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/detailed_route.md5
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # Timing and slew ECO on the routed database; the final stages take its result as the routed database.
 # ECO=0 takes the routed database as it is.
 ECO ?= 1
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/hold_cells.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5
 	$(ORFS) run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 ifeq ($(ECO),0)
@@ -81,7 +108,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 endif
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.md5
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds ;
