@@ -7,7 +7,8 @@ work, by working concrete cases through it. Every row below is a case that
 failed on the plan, with the fix now in the design. Rows 1 to 6 come from the
 first review and rows 7 to 10 from a second one. Rows 11 to 15 come from a
 third review, of the specification after the pipeline was changed, by a
-reviewer who saw only the requirements and the specification. The last column names the
+reviewer who saw only the requirements and the specification. Row 16 was
+found in the placement runs, not by a review. The last column names the
 testbench run, check or model that covers the case. Test results are recorded
 with the runs and are not repeated here.
 
@@ -167,10 +168,21 @@ with the runs and are not repeated here.
      - The ports document states the rule per read edge (``p <= a+3`` for a
        held extraction). Every key still uses one whole profile.
      - reload
+   * - 16
+     - The update-to-write stage carries the write flag and the slot match
+       from central registers across the bank row, then the lane match, byte
+       priority and write multiplexer. After placement it missed by 180 to
+       280 ps (runs place-5 and route-1).
+     - high
+     - Each slice matches the update's slots in the request cycle and
+       registers its byte picks beside its macro, which leaves the write
+       cycle an AND-OR select. Cycle behaviour is unchanged.
+     - bench (all runs), run route-2
 
 The budgets were also recomputed and close: the outline (about 195 by
-122 um), the bank row (187.8 um of the width), the north pins (882), the hold
-buffers (about 3% of cell area) and the update-to-write stage. They are
+122 um), the bank row (187.8 um of the width), the north pins (882) and the
+hold buffers (about 3% of cell area). The update-to-write stage was thought to
+close too, and row 16 shows that it did not. They are
 derived in *Bracket-PHV specification*, sections Timing budgets and Floorplan.
 
 The fixed-latency pipeline of rows 1 and 7 replaces part of the plan. Rows 11

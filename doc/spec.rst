@@ -67,8 +67,8 @@ lookups, which is 93.75 Mpps.
    * - ``phv_passthrough``
      - the two pass-through stages
    * - ``phv_lane_merge``
-     - the update lane match and byte priority of one macro word, used by
-       both slice types
+     - the update lane match and byte priority of one macro word, registered
+       beside the macro, used by both slice types
    * - ``phv_ram_128x64``, ``phv_ram_64x64``, ``phv_clock_gate``, ``phv_sync``
      - wrappers for the macros, the ICG cell and the two-flop synchronizer
 
@@ -307,8 +307,8 @@ the extraction is in stage A with the same context. Only the context is
 compared, not the half or the residency. The match is registered into
 ``stall``, and in the stall cycle the following happens.
 
-* The update stays in the update register, matches its lanes again and writes
-  one edge late.
+* The update stays in the update register, each slice keeps its byte picks,
+  and the update writes one edge late.
 * ``ext_ready`` and ``upd_ready`` are both low, so nothing is accepted at the
   next edge.
 * An extraction of the same context that was accepted together with the
@@ -703,7 +703,10 @@ at SS.
    * - Register port in, on ``reg_clk`` (5 ns)
      - 5,000 − 27 − 2,000
      - 2,973 ps
-   * - Update register to macro write pins
+   * - Update in to the slices' byte picks
+     - 861.8 − 355
+     - 506.8 ps
+   * - Update register and byte picks to macro write pins
      - 861.8 − 50 (macro setup)
      - 811.8 ps
    * - Macro read to slice read register
@@ -722,10 +725,15 @@ at SS.
      - 861.8 − 400
      - 461.8 ps
 
-The update-to-write stage is the one we expect to be tightest. Within its
-811.8 ps it carries the lane broadcast from the north centre to the farthest
-bank (about 150 um), the lane match, the byte priority and the arrival
-multiplexer. The read-register-to-key stage carries about 130 um of wire from
+The update-to-write stage is the tightest. In the first RTL it carried the
+lane broadcast from the north centre to the farthest bank (about 150 um), the
+lane match, the byte priority and the arrival multiplexer, and it missed by
+about 200 ps after placement. Each slice therefore matches the update's slots
+and byte enables in the request cycle, straight from the ports, and registers
+its byte picks (one bit for each byte and lane) beside its macro. The write
+cycle is left with the broadcast of the lane data and the write flag, an
+AND-OR byte select and the arrival multiplexer, and the request cycle with the
+wire to the farthest slice and the match. The read-register-to-key stage carries about 130 um of wire from
 the farthest bank to the north centre and one 72-to-1 multiplexer. Both
 figures are estimates until the first placed timing run.
 

@@ -107,12 +107,11 @@ module phv_file #(
     wire [127:0]  profile;
 
     // update lanes
-    wire [55:0]   lane_slot;
-    wire [15:0]   lane_enable;
     wire [127:0]  lane_data;
     wire [5:0]    write_context;
     wire          write_half;
     wire [17:0]   slice_write;
+    wire          update_flag;
     wire          depart_push;
     wire [5:0]    depart_push_context;
 
@@ -245,9 +244,8 @@ module phv_file #(
         .upd_resident   (upd_resident),
         .stall          (stall),
         .stall_next     (stall_next),
-        .lane_slot      (lane_slot),
-        .lane_enable    (lane_enable),
         .lane_data      (lane_data),
+        .write_flag     (update_flag),
         .write_context  (write_context),
         .write_half     (write_half),
         .slice_write    (slice_write),
@@ -291,12 +289,13 @@ module phv_file #(
             ) slice (
                 .clk             (clk),
                 .test_enable     (test_mode),
-                .lane_slot       (lane_slot),
-                .lane_enable     (lane_enable),
+                .request_fire    (upd_fire),
+                .request_slot    (upd_slot),
+                .request_enable  (upd_be),
                 .lane_data       (lane_data),
                 .update_context  (write_context),
                 .update_half     (write_half),
-                .update_write    (slice_write[bank]),
+                .update_flag     (update_flag),
                 .arrival_write   (bank_write[bank]),
                 .arrival_address (bank_address[7*bank +: 7]),
                 .arrival_data    (bank_data[64*bank +: 64]),
@@ -315,11 +314,12 @@ module phv_file #(
             ) slice (
                 .clk             (clk),
                 .test_enable     (test_mode),
-                .lane_slot       (lane_slot),
-                .lane_enable     (lane_enable),
+                .request_fire    (upd_fire),
+                .request_slot    (upd_slot),
+                .request_enable  (upd_be),
                 .lane_data       (lane_data),
                 .update_context  (write_context),
-                .update_write    (slice_write[16 + bank]),
+                .update_flag     (update_flag),
                 .arrival_write   (meta_write[bank]),
                 .arrival_context (meta_context[6*bank +: 6]),
                 .arrival_data    (meta_data[64*bank +: 64]),

@@ -7,12 +7,13 @@ module phv_meta_slice #(
     input  wire         clk,
     input  wire         test_enable,
 
-    // update lanes
-    input  wire [55:0]  lane_slot,
-    input  wire [15:0]  lane_enable,
+    // update requests and lanes
+    input  wire         request_fire,
+    input  wire [55:0]  request_slot,
+    input  wire [15:0]  request_enable,
     input  wire [127:0] lane_data,
     input  wire [5:0]   update_context,
-    input  wire         update_write,
+    input  wire         update_flag,
 
     // arrival
     input  wire         arrival_write,
@@ -30,6 +31,8 @@ module phv_meta_slice #(
 
     localparam [6:0] SLOT_BASE = 64 + 4 * MACRO;
 
+    wire        word_hit;
+    wire        update_write;
     wire [63:0] merge_data;
     wire [63:0] merge_mask;
 
@@ -49,14 +52,18 @@ module phv_meta_slice #(
     phv_lane_merge #(
         .SLOT_BASE (SLOT_BASE)
     ) merge (
-        .lane_slot   (lane_slot),
-        .lane_enable (lane_enable),
-        .lane_data   (lane_data),
-        .merge_data  (merge_data),
-        .merge_mask  (merge_mask)
+        .clk            (clk),
+        .request_fire   (request_fire),
+        .request_slot   (request_slot),
+        .request_enable (request_enable),
+        .lane_data      (lane_data),
+        .word_hit       (word_hit),
+        .merge_data     (merge_data),
+        .merge_mask     (merge_mask)
     );
 
     // write port
+    assign update_write = update_flag && word_hit;
     assign write_enable = update_write || arrival_write;
     assign write_address = update_write ? update_context : arrival_context;
     assign write_data = update_write ? merge_data : arrival_data;

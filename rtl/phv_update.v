@@ -20,9 +20,8 @@ module phv_update (
     input  wire         stall_next,
 
     // lane broadcast
-    output wire [55:0]  lane_slot,
-    output wire [15:0]  lane_enable,
     output wire [127:0] lane_data,
+    output wire         write_flag,
     output wire [5:0]   write_context,
     output wire         write_half,
     output wire [17:0]  slice_write,
@@ -38,8 +37,6 @@ module phv_update (
     reg [5:0]   update_context;
     reg         update_half;
     reg         update_last;
-    reg [55:0]  update_slot;
-    reg [15:0]  update_enable;
     reg [127:0] update_data;
     reg [17:0]  update_slices;
 
@@ -82,18 +79,15 @@ module phv_update (
             update_context <= upd_context;
             update_half <= upd_half;
             update_last <= upd_last;
-            update_slot <= upd_slot;
-            update_enable <= enable_next;
             update_data <= upd_data;
             update_slices <= slices_next;
         end
     end
 
-    assign lane_slot = update_slot;
-    assign lane_enable = update_enable;
     assign lane_data = update_data;
     assign write_context = update_context;
     assign write_half = update_half;
+    assign write_flag = write_now;
     assign slice_write = write_now ? update_slices : 18'd0;
 
     assign depart_push = write_now && update_last;
