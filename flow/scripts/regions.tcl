@@ -151,3 +151,45 @@ foreach inst [concat [dict get $members metadata] [dict values $metas]] {
 lassign [lmap v $meta_box {expr {double($v) / $dbu}}] x_min y_min x_max y_max
 utl::info FLW 827 [format "Region metadata: %d cells, x %.2f to %.2f um, y %.2f to %.2f um." \
   [llength [dict get $members metadata]] $x_min $x_max $y_min $y_max]
+
+# Pass-through stages
+# Each stage of the memory crossbar's bus sits in a band along its own edge, under the bus pins, so
+# that the whole cycle between the stages goes to the 135 um north to south. Left free, global
+# placement put the second stage halfway up the core, and its outputs needed up to 15 buffers to
+# the south pins. Each band is sized for half density.
+set pass_x_min [$core xMax]
+set pass_x_max [$core xMin]
+foreach bterm [$block getBTerms] {
+  if {[string match pt_*_data* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set pass_x_min [expr {min($pass_x_min, [$box xMin])}]
+    set pass_x_max [expr {max($pass_x_max, [$box xMax])}]
+  }
+}
+
+foreach {stage edge} {first north second south} {
+  set flops {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match passthrough/${stage}_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend flops $inst
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+  }
+  if {[llength $flops] < 385} {
+    utl::error FLW 829 "Found [llength $flops] flops of the pass-through $stage stage."
+  }
+  set height [expr {round(2.0 * $area / ($pass_x_max - $pass_x_min))}]
+  if {$edge eq "north"} {
+    set box [list $pass_x_min [expr {[$core yMax] - $height}] $pass_x_max [$core yMax]]
+  } else {
+    set box [list $pass_x_min [$core yMin] $pass_x_max [expr {[$core yMin] + $height}]]
+  }
+  set group [create_region_group pass_$stage [list $box]]
+  foreach inst $flops {
+    $group addInst $inst
+  }
+  lassign [lmap v $box {expr {double($v) / $dbu}}] x_min y_min x_max y_max
+  utl::info FLW 830 [format "Region pass_%s: %d flops, x %.2f to %.2f um, y %.2f to %.2f um." \
+    $stage [llength $flops] $x_min $x_max $y_min $y_max]
+}
