@@ -105,6 +105,33 @@ until a clock tree exists. Area is the core outline and the design area
      - 0
      - 99,007 after the first pass
      - wire length 1,384,019 um
+   * - place-5
+     - 808defc
+     - detailed placement, stopped
+     - -471.9 (before setup repair)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 56% design area, HPWL 1,329,584 um
+   * - route-1
+     - 808defc
+     - detailed placement (running on)
+     - -278.0 (before setup repair)
+     - -62,317
+     - not read
+     - not run
+     - not run
+     - 54% design area, HPWL 1,026,451 um
+   * - route-2
+     - 4c99243
+     - detailed placement (running on)
+     - -102.6 (functional, before setup repair)
+     - -4,378
+     - not read
+     - not run
+     - not run
+     - 54% design area, HPWL 992,317 um
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -125,5 +152,7 @@ hops). The records:
   error that stopped the global-route repair.
 * ``grt_2.rst``: the global route without repair and the first detailed-routing
   passes.
+* ``place_5.rst``: placement after the lane-merge flattening, with and without
+  cell padding, and with the byte picks registered in the slices.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
