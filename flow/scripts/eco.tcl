@@ -41,7 +41,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
-repair_hold_with_delay_cells
+repair_hold_with_delay_cells 5
 
 # Only new and resized cells move in legalization
 set changed {}

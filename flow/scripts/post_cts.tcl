@@ -177,9 +177,14 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper -setup
 repair_hold_with_delay_cells
 
-# Slew after hold repair
-# The first tree left 1,765 pins over the 100 ps limit at SS after hold repair (cts-1), on delay-cell
-# chains and on flops that drive them, so the electrical repair runs once more, then setup.
+# Legalization, then slew and setup again
+# Hold repair adds several thousand cells, many at the macros' pin edges, and legalizing them moved
+# cells up to 50 um in route-2's first tree, which took setup from -8 to -278 ps. They are legalized
+# here, so that the electrical and setup repairs see where they stand. The first tree also left 1,765
+# pins over the 100 ps limit at SS after hold repair (cts-1), on delay-cell chains and on flops that
+# drive them.
+detailed_placement
+estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
 
