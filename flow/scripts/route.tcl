@@ -10,10 +10,12 @@
 #
 # The first detailed-routing pass then ended with 99,007 violations, most of them on M2 (24,786
 # end-of-line keep-out, 11,457 shorts) and fewer on M3 and M4, while M5 to M7 were 26 to 41 % used,
-# so M2 and M3 keep more room for pin access and the global router moves wires up.
+# so M2 and M3 keep more room for pin access and the global router moves wires up. At 50 % and 40 %
+# the overflow was still 1,290 after five extra iterations and fell slowly (route-2), while 30 % and
+# 25 % cleared it after 18.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.05
 
 # Clock nets
