@@ -1,0 +1,104 @@
+========================================================
+Route-2: slice byte picks, padding, and the first layout
+========================================================
+
+Run route-2 is the flow of commit 0281a0e and its successors: the byte picks
+registered in each slice, cell padding, and the pass-through flops held at
+their edges. Its placement is compared with place-5 and route-1 in
+``place_5.rst``. Route-1, the same flow on the older RTL, ran alongside it up
+to global routing as a reference.
+
+Clock tree
+==========
+
+The first tree of route-2 repaired setup to -7.9 ps and then lost it in
+legalization:
+
+::
+
+   repair_timing ... -setup     final ... -7.868  departure/out_gate/icg/ENA
+   repair_timing ... -hold      final ... +5.5%  -31.647  bank_slice[9].slice/bank/macro/wdata_in[24]
+   detailed_placement           total displacement 48169.1 u, max displacement 49.7 u
+   worst slack max -278.00, tns max -4696.77, worst slack min -33.71
+
+The worst path after legalization runs from the lane-data register through
+the byte select of bank 4, with two ``HB4xp67`` delay cells (217 ps each at
+SS) between the AND-OR gates. Registering the byte picks beside the macros
+made the paths from the pick flops to the macro pins short, so the 50 ps hold
+time of the macros now needs delay on them, and hold repair put that delay
+behind the gate that the picks share with the lane data. The repair had
+checked it against setup, but the legalization that followed moved the
+several thousand new cells, many of them crowded at the macros' pin edges, by
+up to 50 um.
+
+Three changes followed (``flow/scripts/post_cts.tcl`` and
+``flow/scripts/hold_cells.tcl``): hold repair keeps 50 ps of setup slack, the
+``HB4xp67`` cell is no longer offered to it (about 60 ps at the fast corner
+but 220 ps at the slow one), and the cells are legalized right after hold
+repair, so that the electrical and setup repairs that follow see where they
+stand before a last legalization. The second tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the tree
+     - First
+     - Second
+   * - Setup WNS / TNS (ps)
+     - -278.0 / -4,696.8
+     - -42.7 / -551.0
+   * - Hold WNS (ps)
+     - -33.7
+     - -31.0
+   * - Hold-repair area
+     - +5.5%
+     - +5.1%
+   * - Last legalization, total and largest move
+     - 48,169 um, 49.7 um
+     - 11,357 um, 44.4 um
+
+Hold repair now leaves about 30 ps of hold at the macros' write pins, which
+the ECO stage takes on with extracted parasitics.
+
+Global route
+============
+
+With the reserve of the earlier runs (50% on M2, 40% on M3, 5% above), global
+routing did not converge. After one extra iteration 4,574 gcell edges
+overflowed, after five 1,290, and route-1, on the older RTL, still had 373
+after the thirty that the flow allows and failed:
+
+::
+
+   Total          4250009       2362873           55.60%             8 /  4 / 373
+
+The overflow sat in two places: over the key crossbar and the top edge of
+the bank row between x = 60 and 160 um, and around the metadata column at the
+south edge. A scratch global route of route-2's tree with 30% on M2 and 25% on
+M3 cleared it after 18 extra iterations, so the flow now uses those figures
+(``flow/scripts/route.tcl``), and route-2's global route with them ended
+clean after 30 minutes:
+
+::
+
+   M2              607736        375212           61.74%             0 /  0 /  0
+   M3              911930        531225           58.25%             0 /  0 /  0
+   M4              856155        479707           56.03%             0 /  0 /  0
+   Total          4677245       2195372           46.94%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1476710 um
+
+On global-route parasitics, with no repair at this stage:
+
+::
+
+   tns max -47146.29
+   worst slack max -223.28
+   worst slack min -91.18
+
+The worst path is the write flag to bank 4's write data. Besides the wire,
+it carries two nets with slews of 237 and 267 ps that the tree stage's
+electrical repair, on placement parasitics, had not seen: a branch of the
+clock tree (fanout 14, 65 fF) and the write flag's buffer in the slice
+(fanout 15, 45 fF). The electrical and timing repairs on extracted parasitics
+are left to the ECO stage.
