@@ -72,9 +72,11 @@ lookups, which is 93.75 Mpps.
    * - ``phv_ram_128x64``, ``phv_ram_64x64``, ``phv_clock_gate``, ``phv_sync``
      - wrappers for the macros, the ICG cell and the two-flop synchronizer
 
-The RTL is frozen as of commit 808defc, the RTL of the first routed pass.
-A later change needs a reason from a report, a review or a failing test,
-given in its commit message.
+The RTL was frozen at commit 808defc. A later change needs a reason from a
+report, a review or a failing test, given in its commit message. One change
+has been made since: at commit 4c99243 each slice registers its update byte
+picks, because the update-to-write stage missed after placement (design
+review row 16).
 
 
 Storage map
