@@ -116,22 +116,22 @@ until a clock tree exists. Area is the core outline and the design area
      - 56% design area, HPWL 1,329,584 um
    * - route-1
      - 808defc
-     - detailed placement (running on)
-     - -278.0 (before setup repair)
-     - -62,317
-     - not read
-     - not run
+     - global route, failed with overflow
+     - -71.2 (after the tree; -278.0 placed)
+     - -1,482
+     - -14.6 (after the tree)
+     - 373 after 30 extra iterations
      - not run
      - 54% design area, HPWL 1,026,451 um
    * - route-2
      - 4c99243
-     - detailed placement (running on)
-     - -102.6 (functional, before setup repair)
-     - -4,378
-     - not read
-     - not run
-     - not run
-     - 54% design area, HPWL 992,317 um
+     - detailed route, first pass
+     - -223.3 (global route, before repair; -42.7 after the tree)
+     - -47,146
+     - -91.2 (global route; -31.0 after the tree)
+     - 0
+     - 54,230 after the first pass
+     - 216.43 x 135.54 um core, 54% design area, wire length 1,476,710 um
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -154,5 +154,7 @@ hops). The records:
   passes.
 * ``place_5.rst``: placement after the lane-merge flattening, with and without
   cell padding, and with the byte picks registered in the slices.
+* ``route_2.rst``: route-2's clock tree, global route and detailed route, and
+  why route-1's global route failed.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

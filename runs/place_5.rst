@@ -1,6 +1,6 @@
-===============================================================
+===================================================================
 Placement after the lane-merge flattening, with and without padding
-===============================================================
+===================================================================
 
 Run place-5 is the flow of commit 823b7fd from synthesis: the lane merge
 flattened into the slices (60,866 cells, 12,561 um2 in synthesis), the

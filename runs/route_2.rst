@@ -102,3 +102,25 @@ electrical repair, on placement parasitics, had not seen: a branch of the
 clock tree (fanout 14, 65 fF) and the write flag's buffer in the slice
 (fanout 15, 45 fF). The electrical and timing repairs on extracted parasitics
 are left to the ECO stage.
+
+Detailed route
+==============
+
+Detailed routing started from that global route at 15:06 with eight threads.
+Pin access took about two minutes (ten in grt-2), and the first pass took 48
+minutes and 30.4 GB and ended with 54,230 violations, against 99,007 in grt-2:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    827      0    658      0    181      0     80      0
+   EOL                  0   3333      0   1040      0    836      0    154      0     35      0      4
+   Metal Spacing       71   1505      0   2047      0   1036      0    167      0     52      0      6
+   Recheck             19   3426      0   2371      0   1002      0    419      0    167      0     40
+   Short                0   5372    303   1884     72   2045     66    729     33    439     10     68
+   eolKeepOut           0  14952      0   3413      0   4282      0    863      0    210      0     12
+   Total wire length = 1281790 um.
+
+End-of-line keep-outs on M2 are still the largest class (28% of the total),
+with shorts on M2 next, so padding halved the count but pin access on M2 is
+still where the router works hardest.

@@ -12,45 +12,54 @@ on ASAP7 for 1.125 GHz at the slow corner with OpenROAD-flow-scripts.
 
 ![Placed layout, one colour per unit](runs/place/phv_file_placed.png)
 
-Placed layout of run place-4 (RTL 808defc, scripts a115770): the bank row of
-eight back-to-back pairs with each pair's slice logic held beside it (blue),
-the metadata pair below it (green), the key crossbar (red) north of the row.
+Placed layout of run route-2 (commit 0281a0e): the bank row of eight
+back-to-back pairs with each pair's slice logic held beside it (blue), the
+metadata pair below it (green), the key crossbar (red) north of the row, and
+the two pass-through stages in bands at the north-west and south-west edges
+(grey).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 808defc. The
-flow runs from synthesis through placement (with a region for each bank pair,
-reproduced exactly by CI), clock tree and global route. The first global-route
-repair stopped with a router error after 97 minutes (runs/cts_grt_1.rst), so
-the second run (grt-2, commit 3164d43) routes globally without repair and
-leaves timing and slew to the ECO stage after detailed routing. Its global
-route has no overflow, with setup at -249.8 ps and hold at -115.2 ps on
-global-route parasitics before any repair. Its detailed routing did not converge within the session: the first pass
-ended with 99,007 violations (most of them on M2), and the second was at
-91,183 after 17 minutes when it was stopped (runs/grt_2.rst). A third run,
-with more M2 and M3 reserve, a slew repair after hold repair and the lane
-merge flattened in synthesis (2,615 fewer cells), was started from the
-floorplan. Detailed routing, the ECO, GDS and the whole sign-off run are the
-open work. The figures come from the runs named in the table
+The design is **not signed off**. The RTL was frozen at commit 808defc and
+changed once since, at commit 4c99243, because the update-to-write stage
+missed by 180 to 280 ps after placement: each slice now registers its update
+byte picks beside its macro (design review row 16, run record
+runs/place_5.rst). Cycle behaviour did not change, and the bench, mutants and
+coverage pass as before.
+
+The flow runs from synthesis through clock tree and global route on the
+changed RTL (run route-2, commit 906f98b for its flow): placement with cell
+padding and the pass-through stages held at their edges, a tree whose hold
+repair is legalized before the last setup repair, and a global route with no
+overflow. Timing is not met: -42.7 ps of setup and -31.0 ps of hold after the
+tree, and -223.3 ps and -91.2 ps on global-route parasitics before any repair,
+which is left to the ECO stage. Detailed routing of route-2 ended its first
+pass with 54,230 violations (99,007 in grt-2) and was still running, so no
+routed database, GDS or whole sign-off run exists yet. The checks that need no
+layout pass on this commit: lock, design, bench, coverage, mutants and size,
+and the early run on the placed database (sdc, constrained, exceptions,
+placement). The figures below come from the runs named in the table
 (runs/README.rst gives their commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -201 ps placed with ideal clocks before setup repair; +0.1 ps after the tree's repair, -91.4 ps after its legalization; -249.8 ps at global route before repair; not routed | place-4, cts-1, grt-2 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -102.6 ps placed before setup repair (functional paths); -42.7 ps after the tree's repair; -223.3 ps on global-route parasitics before repair; not yet routed | route-2 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
 | Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; `signoff --early` passes sdc and constrained | place-2 |
-| Max transition | 100 ps | 1,765 pins over the limit after the tree (SS, placement parasitics), worst 248 ps; left to the ECO stage | cts-1 |
-| SLVT share | at most 25% of cells | 0.5% (446 of 86,835) after the tree (trial copy of place-4) | cts-1 |
-| Hold buffers | under 10% of cell area | 8.0% after the tree (trial copy of place-4, placement parasitics) | cts-1 |
-| Outline | 1.6:1, 46% starting utilization | 217.94 x 136.62 um core (1.595), 45.7% | place-4 |
-| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes | place-4 |
-| Static IR drop | at most 3% per rail, 4 mW per macro | not analysed | open |
+| Hold | no negative slack at the fast corner | -31.0 ps after the tree (macro write pins, left to the ECO stage); -91.2 ps on global-route parasitics | route-2 |
+| Max transition | 100 ps | worst pin 201.6 ps on global-route parasitics (the stage report lists the worst five; the count was not read); not yet routed | route-2 |
+| SLVT share | at most 25% of cells | 1.8% (1,594 of 89,266) at global route | route-2 |
+| Hold buffers | under 10% of cell area | 5.1% of area added by hold repair after the tree | route-2 |
+| Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 45.9% at the start, 54% after placement | route-2 |
+| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes | route-2 |
+| Global route | no overflow | 0 overflow, 1,476,710 um of wire | route-2 |
+| Static IR drop | at most 3% per rail, 4 mW per macro | not analysed yet | open |
 | Throughput | one packet every 12 cycles | 10.65 cycles per packet (bench workload) | bench |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 only when the match unit breaks its rule (see the specification, section Pipeline) | bench |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
-| Scan | 16 chains, clock gating | 16 chains of 595 to 596 flops (place-4); shift simulation passes on the trial netlist | place-4, own checks |
-| Size | about 50,000 cells (estimate) | 63,481 cells synthesized at the 48-slot window | place-4 |
-| Bench | self-checking, mutants, coverage | 10 runs pass; mutants 29/30 and 20/20; 100% lines and branches | bench |
+| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches (route-2); shift simulation passed on the trial netlist, not yet run on route-2 | route-2, own checks |
+| Size | about 50,000 cells (estimate) | 58,855 cells synthesized at the 48-slot window | route-2 |
+| Bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20; 100% of 381 lines and 197 branches | bench |
 
 Open items are listed in `signoff/pending`. Known weaknesses:
 
@@ -62,19 +71,23 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   scratch test measured 14.0 cycles per packet with the departure override
   after two refused cycles (12.4 with the override after eight). The bench's
   workload, which offers extractions as the lookups allow, measures 10.65.
-- One mutant survives: in `phv_lane_merge`, a lane match forced to 1 in the
-  data select only changes write-data bytes whose mask is low, which the
-  macros ignore. No test at the ports can see it, and it is not proved
-  equivalent by the sign-off command.
-- The lane merge is a module of its own and, with hierarchical synthesis, no
-  longer merges with the slice's write multiplexer; synthesis grew by about
-  3,200 cells.
-- Make restarts flow stages by file dates, so a fresh checkout rebuilds every
-  stage, and a change to `flow/config.mk` restarts the flow at the floorplan.
-- CI takes 49 minutes (global placement alone 17.5), over the 20 minutes
-  aimed at. Its placement of commit 3164d43 equalled place-4 exactly.
-- Global routing needs 19 extra iterations to clear its overflow at the top
-  edge of the bank row, and the wire length is 27% above the trial's.
+- The mutant that survived in `phv_lane_merge` before commit 4c99243 (a lane
+  match forced to 1, seen only in write-data bytes whose mask is low) belongs
+  to a structure that no longer exists. The mutants drawn for the new lane
+  merge were all caught (30 of 30, 20 of 20).
+- Registering the byte picks in each slice made the paths from those flops to
+  the macros' write pins short, so the macros' 50 ps hold time now needs
+  delay cells there. Hold repair after the tree keeps 50 ps of setup slack
+  and leaves about 30 ps of hold at those pins to the ECO stage.
+- Global routing clears its overflow only with 30% and 25% of reserve on M2
+  and M3, and needs 18 extra iterations and 30 minutes for it; the overflow
+  sits over the key crossbar and around the metadata column.
+- CI takes about 50 minutes (global placement alone about 20), over the 20
+  minutes aimed at.
+- Flow stages now restart on a change to the content of their inputs
+  (checksums in `build/flow/stamps`), not on file dates. A stamp that is
+  created for the first time is dated back, so an old build folder is taken
+  as up to date.
 
 ## Layout of the repository
 
