@@ -82,6 +82,10 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
   and M3, and needs 18 extra iterations and 30 minutes for it; the overflow
   sits over the key crossbar and around the metadata column.
+- `phv_bank_slice` and `phv_meta_slice` repeat their lane-merge instance and
+  write port (about 12 lines). They are kept as two modules because the
+  macros differ in address width and the metadata slice's arrival writes
+  carry a mask.
 - CI takes about 50 minutes (global placement alone about 20), over the 20
   minutes aimed at.
 - Flow stages now restart on a change to the content of their inputs
