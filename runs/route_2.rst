@@ -124,3 +124,19 @@ minutes and 30.4 GB and ended with 54,230 violations, against 99,007 in grt-2:
 End-of-line keep-outs on M2 are still the largest class (28% of the total),
 with shorts on M2 next, so padding halved the count but pin access on M2 is
 still where the router works hardest.
+
+The second pass took 57 minutes (33.5 GB at its peak) and ended with 24,357:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    692      0    566      0     66      0     32      0
+   EOL                  0   1383      0    665      0    677      0    167      0     34      0      8
+   Metal Spacing       49    562      0   1499      0    627      0    139      0     31      0      8
+   Short                0   2137    132   1077     27   1168     31    243      7     81      4      4
+   eolKeepOut           0   5340      0   2155      0   3327      0    767      0    168      0     24
+
+The count more than halved from the first pass to the second, where grt-2's
+had fallen by 8% in the part of its second pass that it reached, so this
+route converges. At about an hour a pass it had not finished by the end of
+the session, and no routed database, GDS or sign-off run came out of it.
