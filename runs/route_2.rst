@@ -138,5 +138,5 @@ The second pass took 57 minutes (33.5 GB at its peak) and ended with 24,357:
 
 The count more than halved from the first pass to the second, where grt-2's
 had fallen by 8% in the part of its second pass that it reached, so this
-route converges. At about an hour a pass it had not finished by the end of
-the session, and no routed database, GDS or sign-off run came out of it.
+route converges. At about an hour a pass it had not finished when this record
+was written, and no routed database, GDS or sign-off run came out of it yet.
