@@ -7,9 +7,11 @@ FLOW_HOOKS = $(FLOW_ROOT)/flow/scripts
 
 # The platform assigns DONT_USE_CELLS itself, so the list from flow/synth.mk goes on the command line.
 FLOW_DONT_USE = $(shell sed -n 's/^FLOW_DONT_USE *= *//p' $(FLOW_ROOT)/flow/synth.mk)
+# The platform appends the fillers of every other Vt to FILL_CELLS, so that list goes on the command line too.
+FLOW_FILL_CELLS = $(shell sed -n 's/^FLOW_FILL_CELLS *= *//p' $(FLOW_ROOT)/flow/route.mk)
 FLOW_TOP_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(FLOW_ROOT)/flow/config.mk)
 ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FLOW_FILL_CELLS)'
 
 RTL_FILES = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))"))
 

@@ -1,14 +1,17 @@
 # Routing and fill settings for phv_file, included by flow/config.mk
 
 # Global route
-# The stock repair at this stage stopped after 97 minutes with GRT-0183 (heap underflow) on a clock
-# trunk net during its incremental routing, so the clock nets keep default rules, and the repair of
-# the routed design is left to the ECO stage, which works on extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The stock repair at this stage first stopped after 97 minutes with GRT-0183 (heap underflow) on a
+# clock trunk net that carried a non-default rule, so the clock nets keep default rules (route.tcl).
+# With them it ran through on a copy of route-2's global route and took setup from -223.3 to -30.3 ps
+# and hold from -91.2 to -19.6 ps on global-route parasitics, for 1.2% more area, in 85 minutes on
+# four threads. Detailed routing then starts with timing nearly met, and the ECO stage only has the
+# rest.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # Fill
-# Fillers and decaps of the first Vt only, so that filling adds no SLVT cells.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fillers and decaps of the first Vt only, so that filling adds no SLVT cells. flow/flow.mk passes the
+# list on make's command line, because the platform appends the other Vts' fillers to FILL_CELLS.
+FLOW_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

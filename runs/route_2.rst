@@ -140,3 +140,34 @@ The count more than halved from the first pass to the second, where grt-2's
 had fallen by 8% in the part of its second pass that it reached, so this
 route converges. At about an hour a pass it had not finished when this record
 was written, and no routed database, GDS or sign-off run came out of it yet.
+
+Repair at global route
+======================
+
+The global-route stage's own repair had been switched off after grt-1, where
+it stopped with GRT-0183 on a clock trunk net that carried a non-default
+rule. Since the clock nets keep default rules now, it was tried again on a
+copy of route-2's tree, with four threads, beside the detailed route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Result
+     - Time
+   * - global route (same as route-2)
+     - 0 overflow, 1,476,710 um
+     - 28 min
+   * - electrical repair, GRT parasitics
+     - 927 slew violations, 1,551 buffers, +1.2% area
+     - 15 min
+   * - setup repair
+     - -223.3 to -30.3 ps, TNS -58.8 ps (5 endpoints)
+     - 51 min with hold
+   * - hold repair
+     - 1,853 endpoints, -19.6 ps left (TNS -164.0)
+     -
+
+It ran through without the router error, so the flow now repairs at global
+route (``flow/route.mk``), and detailed routing starts with timing nearly met.
