@@ -137,9 +137,37 @@ The second pass took 57 minutes (33.5 GB at its peak) and ended with 24,357:
    eolKeepOut           0   5340      0   2155      0   3327      0    767      0    168      0     24
 
 The count more than halved from the first pass to the second, where grt-2's
-had fallen by 8% in the part of its second pass that it reached, so this
-route converges. At about an hour a pass it had not finished when this record
-was written, and no routed database, GDS or sign-off run came out of it yet.
+had fallen by 8% in the part of its second pass that it reached. The later
+passes, each shorter than the one before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 1
+     - 54,230
+     - 48 min
+   * - 2
+     - 24,357
+     - 57 min
+   * - 3
+     - 25,348
+     - 46 min
+   * - 4
+     - 4,140
+     - 25 min
+   * - 5 to 10
+     - 2,719 (in pass 5), 1,474, 1,117, 897, 751, 669
+     - about 5 to 9 min each
+
+The route converges, but it falls by only 10 to 20% a pass from pass 6 on, and
+it had not finished when the session ended after about four hours of detailed
+routing. No routed database, GDS or sign-off run came out of it. The next run
+starts detailed routing after the repair at global route (below), so it will
+be routed again from there.
 
 Repair at global route
 ======================
