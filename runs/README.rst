@@ -125,12 +125,12 @@ until a clock tree exists. Area is the core outline and the design area
      - 54% design area, HPWL 1,026,451 um
    * - route-2
      - 4c99243
-     - detailed route, tenth pass, stopped by the session's end
+     - detailed route, eleventh pass, stopped by the session's end
      - -223.3 (global route, before repair; -42.7 after the tree)
      - -47,146
      - -91.2 (global route; -31.0 after the tree)
      - 0
-     - 54,230 after the first pass, 669 after the tenth
+     - 54,230 after the first pass, 478 after the eleventh
      - 216.43 x 135.54 um core, 54% design area, wire length 1,476,710 um
 
 The RTL of place-2 was that of commit 110c006 before its last change (the

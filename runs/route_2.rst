@@ -159,8 +159,8 @@ passes, each shorter than the one before:
    * - 4
      - 4,140
      - 25 min
-   * - 5 to 10
-     - 2,719 (in pass 5), 1,474, 1,117, 897, 751, 669
+   * - 5 to 11
+     - 2,719 (in pass 5), 1,474, 1,117, 897, 751, 669, and 478 after pass 11
      - about 5 to 9 min each
 
 The route converges, but it falls by only 10 to 20% a pass from pass 6 on, and

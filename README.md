@@ -35,7 +35,7 @@ overflow. Timing is not met: -42.7 ps of setup and -31.0 ps of hold after the
 tree, and -223.3 ps and -91.2 ps on global-route parasitics before any repair,
 which was left to the ECO stage. Detailed routing of route-2 converges
 (54,230 violations after the first pass, 99,007 in grt-2; 4,140 after the
-fourth and 669 after the tenth), but it had not finished when the session
+fourth and 478 after the eleventh), but it had not finished when the session
 ended, so no routed database, GDS or whole sign-off run exists yet. A repair at global
 route, tried on a copy of route-2, took setup to -30.3 ps and hold to
 -19.6 ps on global-route parasitics, so the flow repairs there again from
