@@ -78,8 +78,35 @@ foreach inst $changed {
 }
 utl::info FLW 862 "$rerouted nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -verbose 1
+
+# The incremental route can stop with DRT-1231 on a pin of a net that the repair did not touch. That
+# net then loses its wires as well and the route runs again, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_log {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 1
+    }
+  } error]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
+  if {$error ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
+    error $error
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which is not a connected pin"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 863 "Route attempt $attempt: net [[$iterm getNet] getName] of $pin is routed again."
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
