@@ -91,8 +91,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.md5
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/global_route.md5
 	$(ORFS) do-5_1_grt
 
+# Detailed routing runs alone on the machine, and its memory (about 30 GB) grows with the routed
+# wires rather than with threads, so it gets 14 threads, pinned like every other stage's 8.
+DETAILED_ROUTE_CORES = 14
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/detailed_route.md5
-	$(ORFS) do-5_2_route do-5_3_fillcell
+	$(ORFS) NUM_CORES=$(DETAILED_ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # Timing and slew ECO on the routed database; the final stages take its result as the routed database.
 # ECO=0 takes the routed database as it is.
