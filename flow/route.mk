@@ -1,13 +1,13 @@
 # Routing and fill settings for phv_file, included by flow/config.mk
 
 # Global route
-# The stock repair at this stage first stopped after 97 minutes with GRT-0183 (heap underflow) on a
-# clock trunk net that carried a non-default rule, so the clock nets keep default rules (route.tcl).
-# With them it ran through on a copy of route-2's global route and took setup from -223.3 to -30.3 ps
-# and hold from -91.2 to -19.6 ps on global-route parasitics, for 1.2% more area, in 85 minutes on
-# four threads. Detailed routing then starts with timing nearly met, and the ECO stage only has the
-# rest.
-export SKIP_INCREMENTAL_REPAIR = 0
+# The clock nets keep default rules (route.tcl), since the repair at this stage once stopped with
+# GRT-0183 (heap underflow) on a clock trunk net that carried a non-default rule. The repair on
+# global-route parasitics took setup from -223.3 to -30.3 ps and hold from -91.2 to -19.6 ps on
+# route-2's and route-3's copies, for 1.2% more area. The repaired cells are legalized and the whole
+# design is routed again in global_route_repair.tcl, because the stock repair's incremental route
+# after the timing repair did not end in two hours.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 

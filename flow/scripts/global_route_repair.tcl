@@ -1,7 +1,23 @@
-# Checks after the global-route repair
-# A second repair_design here, for the slew that hold repair leaves behind, would take as long as the
-# stock one (about 30 minutes over 89,000 nets), so what is left goes to the ECO stage on the routed
-# database instead.
+# Repair on global-route parasitics, then a second global route from the start
+
+# The stock repair at this stage routes the repaired nets again incrementally. On route-2 and route-3
+# that last incremental route was still in its maze router after two hours (the first global route
+# took 28 minutes), so the stock repair is off (SKIP_INCREMENTAL_REPAIR) and the whole design is routed
+# again once the repaired cells are legal.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper
+detailed_placement
+check_placement
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Checks after the second route
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_tns
