@@ -132,6 +132,33 @@ until a clock tree exists. Area is the core outline and the design area
      - 0
      - 54,230 after the first pass, 478 after the eleventh
      - 216.43 x 135.54 um core, 54% design area, wire length 1,476,710 um
+   * - route-3
+     - 4c99243
+     - detailed route of route-2's global route, fifteenth pass, not finished
+     - as route-2 (global route, before repair)
+     - as route-2
+     - as route-2
+     - 0
+     - 478 after the eleventh pass, 186 after the fifteenth
+     - as route-2
+   * - grt-3
+     - 4c99243
+     - global route with the stock repair, stopped in its last incremental route
+     - -30.3 (global route, after repair)
+     - -58.8
+     - -19.6
+     - 0 (first route)
+     - not run
+     - +1.2% for 1,551 slew buffers, then +1.2% in the timing repair
+   * - grt-4
+     - 4c99243
+     - global route, repair and a second global route (running)
+     - -223.3 (first route, before repair)
+     - -47,146
+     - -91.2
+     - 0 (first route)
+     - not run
+     - wire length 1,476,710 um (first route)
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -156,5 +183,7 @@ hops). The records:
   cell padding, and with the byte picks registered in the slices.
 * ``route_2.rst``: route-2's clock tree, global route and detailed route, and
   why route-1's global route failed.
+* ``route_3.rst``: route-2's detailed route again, where its last violations
+  sit, and the stock and own repairs at global route.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

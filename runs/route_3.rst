@@ -1,0 +1,123 @@
+==============================================================
+Route-3: route-2's detailed route again, and the global repair
+==============================================================
+
+Route-3 takes route-2's global route (the settings of commit 906f98b, with no
+repair at that stage) through detailed routing again, with the detailed-route
+and fill settings of commit 201f1f5, so that a first routed database, GDS and
+whole sign-off run could come out of it. Beside it, the flow of commit 201f1f5
+redid global routing with the stock repair at that stage (grt-3), and after
+that repair stalled, the flow of commit 930658f with its own repair and a
+second global route (grt-4). The three ran on one machine from the database of
+route-2's tree.
+
+Detailed route
+==============
+
+Eight threads, from 19:50. The router is deterministic at a fixed thread
+count, and every pass up to the eleventh gave exactly the counts of route-2, and the
+passes after it went on from there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Pass
+     - Violations after it
+     - Time
+     - Cores in use
+   * - 1
+     - 54,230
+     - 46 min
+     - 7.4
+   * - 2
+     - 24,357
+     - 55 min
+     - 7.5
+   * - 3
+     - 25,348
+     - 45 min
+     - 7.5
+   * - 4
+     - 4,140
+     - 26 min
+     - 7.3
+   * - 5 to 8
+     - 2,178, 1,474, 1,117, 897
+     - 10, 6, 5, 4 min
+     - 6.6 to 4.9
+   * - 9 to 15
+     - 751, 669, 478, 422, 251, 215, 186
+     - 7 to 14 min each
+     - 3.6 to 1.6
+
+Memory rose with the routed wires through the first pass (10.5 GB at 10%,
+21.2 GB at 30%, 29.0 GB at its end) and peaked at 33.3 GB in the second, so
+it follows the design and not the thread count. The first four passes keep
+all eight threads busy, and detailed routing now gets 14 threads
+(``flow/flow.mk``), which shortens those passes. The later passes use only
+about two cores, because their violations sit in a few places.
+
+The router's report after pass 11 (478 violations) shows where. 309 of them lie in
+one area of about 9 by 5 um (x = 81.7 to 90.4 um, y = 35.7 to 41.0 um) and
+110 more within x = 120 to 140 um at the same height. Those are the two upper
+corners of the metadata column, where the bottom edge of the bank row meets
+it, and the nets there are the slices' own (``bank_slice[10]``, ``[3]``,
+``[4]``, ``[5]``, ``[12]``), the metadata reads and the repair buffers on
+their way between the bank row and the south half. 37 more lie over the key
+crossbar at the north edge:
+
+::
+
+   (80, 30) 309     (120, 30) 110     (80, 120) 37     (100, 90) 18
+   Lef58EolKeepOut M4 62, M3 42, M2 24, M5 15; Short M3 31, M2 13, M4 13
+
+The wires from the bank row to the units below it squeeze past the metadata
+macro at those two mouths. They are the place to give more room (a soft
+placement blockage or a wider channel at each mouth) in the next placement;
+that would need a new placement, tree and route, so it was not tried in this
+run.
+
+At 00:34 the route was in its sixteenth pass, after 186 violations at the end
+of the fifteenth, falling by 10 to 40% a pass. It had not finished when this record was written, and no
+routed database, GDS or sign-off run had come out of it.
+
+Repair at global route (grt-3, stock)
+=====================================
+
+The flow of commit 201f1f5 turned the stock repair at global route back on.
+It ran exactly as the trial on route-2's copy:
+
+::
+
+   global_route ...                    Took 1712 seconds   0 overflow, 1,476,710 um
+   repair_design -verbose              Took  971 seconds   +1.2%, 1,551 buffers in 921 nets
+   global_route -end_incremental       Took  420 seconds
+   repair_timing ... -hold_margin 10   Took 3148 seconds
+     setup  final ... -30.308  -58.8   5 endpoints   arrival/beat_entry[1].data[414]
+     hold   final ... -19.633  -164.018              arrival/next_beat[1]
+   detailed_placement                  75,687 cells, total 30,276 um, largest 34.5 um
+   global_route -end_incremental       not ended after more than two hours
+
+The last incremental route was still running more than two hours after it
+started, using one core, with its main thread in the maze router
+(``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::updateDirtyRoutes``).
+The legalization before it had moved every cell a little (0.3 um on average)
+and some by up to 34.5 um, so the incremental route had most of the design to
+route again through the congested areas. The first global route of the whole
+design takes 28 minutes.
+
+Commit 930658f turns the stock repair off again and does the same repair in
+the post-route hook (``flow/scripts/global_route_repair.tcl``): electrical
+and timing repair on global-route parasitics, legalization with the padding,
+and a second global route of the whole design, so that the stage ends in a
+known time of about two hours. That run (grt-4) started at 23:53 from the
+same tree; its first route ended in 23 minutes with the same figures, and its
+repair was running when this record was written.
+
+What was not checked
+====================
+
+No routed database exists from this run, so the ECO stage, the final report,
+the GDS, the hand-off views (``make handoff``, written in this run's time)
+and the whole sign-off run have still not been run.

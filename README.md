@@ -32,18 +32,21 @@ changed RTL (run route-2, commit 906f98b for its flow): placement with cell
 padding and the pass-through stages held at their edges, a tree whose hold
 repair is legalized before the last setup repair, and a global route with no
 overflow. Timing is not met: -42.7 ps of setup and -31.0 ps of hold after the
-tree, and -223.3 ps and -91.2 ps on global-route parasitics before any repair,
-which was left to the ECO stage. Detailed routing of route-2 converges
-(54,230 violations after the first pass, 99,007 in grt-2; 4,140 after the
-fourth and 478 after the eleventh), but it had not finished when the session
-ended, so no routed database, GDS or whole sign-off run exists yet. A repair at global
-route, tried on a copy of route-2, took setup to -30.3 ps and hold to
--19.6 ps on global-route parasitics, so the flow repairs there again from
-commit 48cc68a. The checks that need no
-layout pass on this commit: lock, design, bench, coverage, mutants and size,
-and the early run on the placed database (sdc, constrained, exceptions,
-placement). The figures below come from the runs named in the table
-(runs/README.rst gives their commits).
+tree, and -223.3 ps and -91.2 ps on global-route parasitics before any repair.
+Detailed routing of that global route converges but slowly. Route-3 repeated
+it (the same counts as route-2 pass for pass) and reached 186 violations after
+its fifteenth pass, about four and a half hours in, most of them at the two
+mouths between the bank row and the metadata column (runs/route_3.rst). No
+routed database, GDS or whole sign-off run exists yet.
+
+A repair on global-route parasitics takes setup to -30.3 ps and hold to
+-19.6 ps for 1.2% more area, but the stock repair's last incremental route did
+not end in two hours (grt-3). From commit 930658f the flow repairs in its own
+hook and then routes the whole design again (grt-4, running at the time of
+commit). The checks that need no layout pass on this commit: lock, design,
+bench, coverage, mutants and size, and the early run on the placed database
+(sdc, constrained, exceptions, placement). The figures below come from the
+runs named in the table (runs/README.rst gives their commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -83,6 +86,17 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   the macros' write pins short, so the macros' 50 ps hold time now needs
   delay cells there. Hold repair after the tree keeps 50 ps of setup slack
   and leaves about 30 ps of hold at those pins to the ECO stage.
+- Detailed routing takes about four hours to reach 500 violations, and its
+  last passes use about two cores, because their violations gather at the two
+  upper corners of the metadata column, where the bank row's wires pass to the
+  south half. A soft blockage or a wider channel there needs a new placement
+  and has not been tried.
+- The stock repair at global route ends with an incremental route that did
+  not end in two hours; the flow's own hook routes the whole design again
+  instead (about 30 minutes more), which has not yet been seen to finish.
+- The hand-off views (`make handoff`: GDS, abstract LEF, netlist, a timing
+  view at each corner, SPEF and both modes' SDC) and the ECO stage have not
+  been run, since no routed database exists.
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
   and M3, and needs 18 extra iterations and 30 minutes for it; the overflow
   sits over the key crossbar and around the metadata column.
@@ -127,4 +141,6 @@ beside the flow through placement, then the floorplan check and
 `signoff run --early` on the placed database. `make model` runs the ordering
 models (outside CI). `make signoff` builds the layout to GDS and runs the
 whole sign-off and the own checks (scan shift, four-state simulation, layout
-figures).
+figures). `make handoff` writes the views for the top (GDS, abstract LEF,
+netlist, a Liberty timing view at each corner, SPEF and both modes' SDC) into
+`build/flow/handoff`.
