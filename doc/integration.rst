@@ -128,7 +128,8 @@ Hand-off views
 ==============
 
 The Makefile builds the views below for each revision (the base revision for
-A0 and the timing ECO for B0). They are built, not kept in the repository.
+A0 and the timing ECO for B0). They are built, not kept in the repository
+(``make handoff`` writes them into ``build/flow/handoff``).
 
 .. list-table::
    :header-rows: 1
@@ -141,13 +142,19 @@ A0 and the timing ECO for B0). They are built, not kept in the repository.
    * - LEF
      - abstract with signal pins, obstructions and the M9 supply pins
    * - Liberty
-     - timing model of the block at the signed-off corners
+     - timing model of the block, one file for each of the slow and fast
+       corners
    * - Netlist
      - Verilog netlist of the routed block, with scan
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
+
+Each Liberty view comes from the functional constraints without the port
+driving cells and the derates, so that the top adds its own drivers and its
+own 5% derates once. A driving cell on ``clk`` would otherwise be counted into
+every arc of the model.
 
 The macro timing comes from a single typical model, so any figure that rests
 on it, in the Liberty view as elsewhere, is an estimate at the slow and fast
