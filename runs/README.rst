@@ -134,12 +134,12 @@ until a clock tree exists. Area is the core outline and the design area
      - 216.43 x 135.54 um core, 54% design area, wire length 1,476,710 um
    * - route-3
      - 4c99243
-     - detailed route of route-2's global route, fifteenth pass, not finished
+     - detailed route of route-2's global route, pass 47 of 64 at the time of the record
      - as route-2 (global route, before repair)
      - as route-2
      - as route-2
      - 0
-     - 478 after the eleventh pass, 186 after the fifteenth
+     - 478 after the eleventh pass, 16 after the 25th, 1 from the 30th on
      - as route-2
    * - grt-3
      - 4c99243
@@ -153,12 +153,21 @@ until a clock tree exists. Area is the core outline and the design area
    * - grt-4
      - 4c99243
      - global route, repair and a second global route (running)
-     - -223.3 (first route, before repair)
-     - -47,146
-     - -91.2
+     - -22.9 (after repair, first route's parasitics; -223.3 before)
+     - -41.7 (after repair)
+     - -20.1 (after repair; -91.2 before)
      - 0 (first route)
      - not run
      - wire length 1,476,710 um (first route)
+   * - grt-5
+     - 4c99243
+     - global route with extra reserve in the two mouths, failed (not kept)
+     - not read
+     - not read
+     - not read
+     - 202 after 30 extra iterations (GRT-0116)
+     - not run
+     - wire length 1,703,959 um
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of

@@ -14,7 +14,8 @@ route-2's tree.
 Detailed route
 ==============
 
-Eight threads, from 19:50. The router is deterministic at a fixed thread
+Eight threads, from 19:50, with the ORFS targets ``do-5_2_route`` and
+``do-5_3_fillcell`` called on route-2's build folder. The router is deterministic at a fixed thread
 count, and every pass up to the eleventh gave exactly the counts of route-2, and the
 passes after it went on from there:
 
@@ -78,9 +79,84 @@ placement blockage or a wider channel at each mouth) in the next placement;
 that would need a new placement, tree and route, so it was not tried in this
 run.
 
-At 00:34 the route was in its sixteenth pass, after 186 violations at the end
-of the fifteenth, falling by 10 to 40% a pass. It had not finished when this record was written, and no
-routed database, GDS or sign-off run had come out of it.
+The passes after the fifteenth went faster as the count fell: 158, 130, 140,
+54, 42, 20, 18, 18, 17, 17, 16, 16, 3, 3, and from pass 30 on one violation,
+which every later pass left in place (passes of 10 seconds to 2 minutes). The
+router stops at its 64th pass whatever the count, so route-3 ends with that
+one violation for the ECO stage; at 02:35 it was in pass 47. The sixteen left after pass 25 were all in
+the same two mouths (x = 88 to 90 um and 132 to 133 um, y = 35 to 41 um),
+except two spacing markers to the supply on M3 at x = 111.5 um, y = 92 to
+96 um:
+
+::
+
+   Short M2 133.195 38.376, Short M3 133.107 36.433 (VDD)
+   Metal Spacing M3 89.805 37.816 (VSS), 89.805 37.783 (VSS), 89.805 41.023 (VSS)
+   Lef58EolKeepOut M2 88.232 40.644 (3), M4 132.371 35.376 (3)
+
+Global-route demand in the mouths
+---------------------------------
+
+To see whether the global route or the placement crowds the mouths, the
+guides of route-2's global route were summed over each mouth and over areas of
+the same size at the same height elsewhere (um2 of guide area per um2 of
+floor, from ``5_1_grt.odb``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Area (x, y in um)
+     - M2
+     - M3
+     - M4
+     - M5
+   * - west mouth (76 to 96, 30 to 47)
+     - 12.2
+     - 12.8
+     - 10.9
+     - 8.7
+   * - east mouth (118 to 142, 28 to 47)
+     - 11.6
+     - 12.5
+     - 10.8
+     - 8.6
+   * - below banks 1 and 9 (40 to 60, 30 to 47)
+     - 10.4
+     - 9.4
+     - 8.9
+     - 6.0
+   * - below banks 6 and 14 (160 to 180, 30 to 47)
+     - 9.8
+     - 8.9
+     - 8.4
+     - 4.2
+   * - over the metadata macros (96 to 116, 30 to 47)
+     - 5.9
+     - 5.3
+     - 5.7
+     - 5.2
+
+The mouths carry about a third more than the rest of the strip below the bank
+row on every layer. A trial global route with extra reserve in the two
+mouths (0.5 on M2, 0.45 on M3, 0.35 on M4 and M5, set with
+``set_global_routing_region_adjustment``; grt-5, not kept) had 1,021
+overflowed gcell edges after 5 of its 30 extra iterations and still 356 after
+25, most of them horizontal edges in and beside the mouths, and it failed
+after the 30th with 202 (GRT-0116), on the slices' own nets (``bank_slice[10]``'s byte picks and write data):
+
+::
+
+   violation type: Horizontal congestion
+     srcs: net:bank_slice\[10\].slice/_0580_ ... net:bank_slice\[10\].slice/merge.pick_next\[12\] ...
+     comment: capacity:17 usage:18 overflow:1
+     bbox = (82.6500, 44.4600) - (83.2200, 45.0300)
+
+So the demand is local: the slices of the middle banks spill their logic
+below the bank row into the mouths, and their own wires fill them. The global
+router cannot send them elsewhere; the placement has to leave room there
+(lower density or a soft blockage at the mouths, or slice logic kept beside its
+macro). That needs a new placement and was not run here.
 
 Repair at global route (grt-3, stock)
 =====================================

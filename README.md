@@ -34,16 +34,20 @@ repair is legalized before the last setup repair, and a global route with no
 overflow. Timing is not met: -42.7 ps of setup and -31.0 ps of hold after the
 tree, and -223.3 ps and -91.2 ps on global-route parasitics before any repair.
 Detailed routing of that global route converges but slowly. Route-3 repeated
-it (the same counts as route-2 pass for pass) and reached 186 violations after
-its fifteenth pass, about four and a half hours in, most of them at the two
-mouths between the bank row and the metadata column (runs/route_3.rst). No
-routed database, GDS or whole sign-off run exists yet.
+it (the same counts as route-2 pass for pass), reached 16 violations after its
+25th pass, about six hours in, and one from its 30th pass on, which the router
+keeps to its last (64th) pass. The last violations sit at the two mouths
+between the bank row and the metadata column, where the slices' own wires
+crowd the global route a third more than elsewhere below the row
+(runs/route_3.rst). No routed database, GDS or whole sign-off run existed at
+the time of this commit.
 
 A repair on global-route parasitics takes setup to -30.3 ps and hold to
 -19.6 ps for 1.2% more area, but the stock repair's last incremental route did
 not end in two hours (grt-3). From commit 930658f the flow repairs in its own
-hook and then routes the whole design again (grt-4, running at the time of
-commit). The checks that need no layout pass on this commit: lock, design,
+hook and then routes the whole design again (grt-4: -22.9 ps of setup and
+-20.1 ps of hold after the repair; its second route was running at the time
+of commit). The checks that need no layout pass on this commit: lock, design,
 bench, coverage, mutants and size, and the early run on the placed database
 (sdc, constrained, exceptions, placement). The figures below come from the
 runs named in the table (runs/README.rst gives their commits).
@@ -86,11 +90,12 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   the macros' write pins short, so the macros' 50 ps hold time now needs
   delay cells there. Hold repair after the tree keeps 50 ps of setup slack
   and leaves about 30 ps of hold at those pins to the ECO stage.
-- Detailed routing takes about four hours to reach 500 violations, and its
-  last passes use about two cores, because their violations gather at the two
-  upper corners of the metadata column, where the bank row's wires pass to the
-  south half. A soft blockage or a wider channel there needs a new placement
-  and has not been tried.
+- Detailed routing takes about four hours to reach 500 violations and six to
+  reach 16, and its later passes use about two cores, because their violations
+  gather at the two mouths beside the metadata column, where the middle
+  slices' logic spills below the bank row. More global-route reserve there
+  (grt-5) only overflowed, so the placement must leave room at the mouths;
+  that needs a new placement and has not been tried.
 - The stock repair at global route ends with an incremental route that did
   not end in two hours; the flow's own hook routes the whole design again
   instead (about 30 minutes more), which has not yet been seen to finish.
