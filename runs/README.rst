@@ -152,13 +152,13 @@ until a clock tree exists. Area is the core outline and the design area
      - +1.2% for 1,551 slew buffers, then +1.2% in the timing repair
    * - grt-4
      - 4c99243
-     - global route, repair and a second global route (running)
+     - global route and repair; the second global route failed (GRT-0116)
      - -22.9 (after repair, first route's parasitics; -223.3 before)
      - -41.7 (after repair)
      - -20.1 (after repair; -91.2 before)
-     - 0 (first route)
+     - 0 (first route), 82 after the second route's 30 extra iterations
      - not run
-     - wire length 1,476,710 um (first route)
+     - wire length 1,476,710 um (first route), 1,636,347 um (second)
    * - grt-5
      - 4c99243
      - global route with extra reserve in the two mouths, failed (not kept)

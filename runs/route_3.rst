@@ -188,8 +188,25 @@ the post-route hook (``flow/scripts/global_route_repair.tcl``): electrical
 and timing repair on global-route parasitics, legalization with the padding,
 and a second global route of the whole design, so that the stage ends in a
 known time of about two hours. That run (grt-4) started at 23:53 from the
-same tree; its first route ended in 23 minutes with the same figures, and its
-repair was running when this record was written.
+same tree. Its first route ended in 23 minutes with the same figures, and its
+repair took setup to -22.9 ps (TNS -41.7 ps, 5 endpoints, header-in port
+paths) and hold to -20.1 ps (TNS -172.8 ps), for 1.2% more area in each of
+the slew and timing repairs. The second route, from the repaired and
+legalized cells, failed:
+
+::
+
+   congestion_after_repair  overflowed gcells after 5, 10, 15, 20, 25, 30 extra iterations:
+                            310, 117, 63, 27, 6, 4
+   Total          4677246       2439639           52.16%             5 /  2 / 82
+   [INFO GRT-0018] Total wirelength: 1636347 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+It was still converging when the stock limit of 30 extra iterations stopped
+it, so the hook now allows 60 for its second route. Its wire is 11% longer
+than the first route's (1,636,347 against 1,476,710 um) on about 2.4% more
+cells, so the repaired placement is itself more crowded, which is one more
+reason to give the mouths room in the placement.
 
 What was not checked
 ====================

@@ -13,8 +13,10 @@ repair_timing_helper
 detailed_placement
 check_placement
 
+# The second route needs more extra iterations than the first (18). Grt-4's had 310 overflowed gcells
+# after 5 and 4 after 30, where the stock limit stopped it with GRT-0116 (82 units of overflow).
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+  -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # Checks after the second route

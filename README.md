@@ -46,8 +46,9 @@ A repair on global-route parasitics takes setup to -30.3 ps and hold to
 -19.6 ps for 1.2% more area, but the stock repair's last incremental route did
 not end in two hours (grt-3). From commit 930658f the flow repairs in its own
 hook and then routes the whole design again (grt-4: -22.9 ps of setup and
--20.1 ps of hold after the repair; its second route was running at the time
-of commit). The checks that need no layout pass on this commit: lock, design,
+-20.1 ps of hold after the repair). Grt-4's second route failed with 82 units
+of overflow left when the stock limit of 30 extra iterations stopped it while
+still converging, so the hook now allows 60; that has not been run. The checks that need no layout pass on this commit: lock, design,
 bench, coverage, mutants and size, and the early run on the placed database
 (sdc, constrained, exceptions, placement). The figures below come from the
 runs named in the table (runs/README.rst gives their commits).
@@ -98,7 +99,8 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   that needs a new placement and has not been tried.
 - The stock repair at global route ends with an incremental route that did
   not end in two hours; the flow's own hook routes the whole design again
-  instead (about 30 minutes more), which has not yet been seen to finish.
+  instead, and has not yet been seen to finish (grt-4 stopped at the stock
+  30 extra iterations with 82 units of overflow).
 - The hand-off views (`make handoff`: GDS, abstract LEF, netlist, a timing
   view at each corner, SPEF and both modes' SDC) and the ECO stage have not
   been run, since no routed database exists.
