@@ -48,10 +48,13 @@ not end in two hours (grt-3). From commit 930658f the flow repairs in its own
 hook and then routes the whole design again (grt-4: -22.9 ps of setup and
 -20.1 ps of hold after the repair). Grt-4's second route failed with 82 units
 of overflow left when the stock limit of 30 extra iterations stopped it while
-still converging, so the hook now allows 60; that has not been run. The checks that need no layout pass on this commit: lock, design,
-bench, coverage, mutants and size, and the early run on the placed database
-(sdc, constrained, exceptions, placement). The figures below come from the
-runs named in the table (runs/README.rst gives their commits).
+still converging, so the hook now allows 60; that has not been run.
+
+The checks that need no layout passed on the RTL of commit 4c99243, which is
+unchanged since: lock (run again on commit 0d1272b), design, bench, coverage,
+mutants and size, and the early run on route-2's placed database (sdc,
+constrained, exceptions, placement). The figures below come from the runs
+named in the table (runs/README.rst gives their commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
