@@ -12,6 +12,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 
 # Fill
-# Fillers and decaps of the first Vt only, so that filling adds no SLVT cells. flow/flow.mk passes the
-# list on make's command line, because the platform appends the other Vts' fillers to FILL_CELLS.
-FLOW_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fillers and decaps of all three Vts, because the filler placement fills each gap with the Vt of
+# its neighbours and stops without one (DPL-0050, "No fillers found for RVTN", in route-4 with
+# LVT fillers only). Fill cells are left out of the SLVT share. flow/flow.mk passes the list on
+# make's command line, since the platform's own list depends on the order of ASAP7_USE_VT.
+FLOW_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
