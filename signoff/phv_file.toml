@@ -24,6 +24,43 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# Register-port handshake and resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_port.request_level", "reg_port.done_level"]
+reason = "the request and done levels of the register-port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["reg_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the register-port reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_port.held_write", "reg_port.held_address", "reg_port.held_wdata"]
+reason = "loaded in reg_clk only while no request is open, and used in clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_port.core_rdata"]
+to = ["reg_port.read_word"]
+reason = "loaded in clk at the edge where the done level rises, and taken in reg_clk only once the synchronized done level is seen"
+
+# Scan lockup latches, where a chain passes between clk and reg_clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each is a DLLx1 that holds the last bit of a chain segment for half a cycle where scan crosses between clk and reg_clk"
+
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"

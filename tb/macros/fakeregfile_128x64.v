@@ -21,7 +21,13 @@ module fakeregfile_128x64 (
     realtime   write_time;
     reg [6:0]  write_word;
 
+    // The registers that drive the macro take the synchronous reset only at the third clock
+    // edge after power-up, so a collision before that comes from their power-up state and is
+    // not reported.
+    integer    clock_edges;
+
     initial begin
+        clock_edges = 0;
         read_time = -1.0;
         write_time = -1.0;
         read_word = 0;
@@ -33,17 +39,20 @@ module fakeregfile_128x64 (
             rdata_out <= memory[raddr_in];
             read_time = $realtime;
             read_word = raddr_in;
-            if (write_time == $realtime && write_word == raddr_in)
+            if (clock_edges >= 3 && write_time == $realtime && write_word == raddr_in)
                 $error("%m: read and write of word %0d at one edge", raddr_in);
         end
     end
+
+    always @(posedge wclk)
+        clock_edges <= clock_edges + 1;
 
     always @(posedge wclk) begin
         if (wen_in) begin
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
             write_time = $realtime;
             write_word = waddr_in;
-            if (read_time == $realtime && read_word == waddr_in)
+            if (clock_edges >= 3 && read_time == $realtime && read_word == waddr_in)
                 $error("%m: read and write of word %0d at one edge", waddr_in);
         end
     end
