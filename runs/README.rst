@@ -168,6 +168,15 @@ until a clock tree exists. Area is the core outline and the design area
      - 202 after 30 extra iterations (GRT-0116)
      - not run
      - wire length 1,703,959 um
+   * - route-4
+     - 4c99243
+     - GDS and whole sign-off, from route-2's global route, detailed route stopped after 11 passes
+     - -326.9 (extracted, SS; -46.5 at FF)
+     - -146,600 (SS)
+     - -108.2 (SS), -65.3 (FF)
+     - 0
+     - 478 router violations, 9 DRC markers (deck on 65 of 322 windows), 74 LVS shorts
+     - 216.43 x 135.54 um core, 220.75 x 139.86 um die, 58.2% utilization, wire length 1,285,818 um
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -194,5 +203,7 @@ hops). The records:
   why route-1's global route failed.
 * ``route_3.rst``: route-2's detailed route again, where its last violations
   sit, and the stock and own repairs at global route.
+* ``route_4.rst``: the first routed database, GDS and whole sign-off run, and
+  the misses that it showed.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

@@ -10,13 +10,14 @@ profiles load over an asynchronous register port, and the memory crossbar's
 384-bit request bus passes through in two register stages. The block is built
 on ASAP7 for 1.125 GHz at the slow corner with OpenROAD-flow-scripts.
 
-![Placed layout, one colour per unit](runs/place/phv_file_placed.png)
+![Routed layout, one colour per unit](runs/route/phv_file_final.png)
 
-Placed layout of run route-2 (commit 0281a0e): the bank row of eight
-back-to-back pairs with each pair's slice logic held beside it (blue), the
-metadata pair below it (green), the key crossbar (red) north of the row, and
-the two pass-through stages in bands at the north-west and south-west edges
-(grey).
+Routed layout of run route-4 (RTL of commit 4c99243, flow of commit 906f98b
+with the detailed-route and fill settings of the commit that records it): the
+bank row of eight back-to-back pairs with each pair's slice logic held beside
+it (blue), the metadata pair below it (green), the key crossbar (red) north of
+the row, and the two pass-through stages in bands at the north-west and
+south-west edges (grey).
 
 ## Status
 
@@ -24,57 +25,48 @@ The design is **not signed off**. The RTL was frozen at commit 808defc and
 changed once since, at commit 4c99243, because the update-to-write stage
 missed by 180 to 280 ps after placement: each slice now registers its update
 byte picks beside its macro (design review row 16, run record
-runs/place_5.rst). Cycle behaviour did not change, and the bench, mutants and
-coverage pass as before.
+runs/place_5.rst). Cycle behaviour did not change.
 
-The flow runs from synthesis through clock tree and global route on the
-changed RTL (run route-2, commit 906f98b for its flow): placement with cell
-padding and the pass-through stages held at their edges, a tree whose hold
-repair is legalized before the last setup repair, and a global route with no
-overflow. Timing is not met: -42.7 ps of setup and -31.0 ps of hold after the
-tree, and -223.3 ps and -91.2 ps on global-route parasitics before any repair.
-Detailed routing of that global route converges but slowly. Route-3 repeated
-it (the same counts as route-2 pass for pass), reached 16 violations after its
-25th pass, about six hours in, and one from its 30th pass on, which the router
-keeps to its last (64th) pass. The last violations sit at the two mouths
-between the bank row and the metadata column, where the slices' own wires
-crowd the global route a third more than elsewhere below the row
-(runs/route_3.rst). No routed database, GDS or whole sign-off run existed at
-the time of this commit.
+Route-4 is the first pass to a streamed layout and a whole sign-off run in both
+modes (runs/route_4.rst). It took route-2's global route, which had no repair
+after the tree, through 11 passes of detailed routing (478 violations left),
+fill, the final stage without the ECO stage, the GDS and the hand-off views.
+`signoff run` then passed lock, size, design, bench, coverage, mutants,
+equivalence, placement, macros, grid, antenna, power, corners, parasitics,
+constraints and goals, and failed timing, slew, clocks, IR drop, routing, DRC,
+LVS and the gate-level simulations from all-ones flops. The structure and
+crossing checks failed for want of configuration entries, which were added, and
+passed when run again on the same database. All misses are in
+`signoff/pending` with their figures.
 
-A repair on global-route parasitics takes setup to -30.3 ps and hold to
--19.6 ps for 1.2% more area, but the stock repair's last incremental route did
-not end in two hours (grt-3). From commit 930658f the flow repairs in its own
-hook and then routes the whole design again (grt-4: -22.9 ps of setup and
--20.1 ps of hold after the repair). Grt-4's second route failed with 82 units
-of overflow left when the stock limit of 30 extra iterations stopped it while
-still converging, so the hook now allows 60; that has not been run.
-
-The checks that need no layout passed on the RTL of commit 4c99243, which is
-unchanged since: lock (run again on commit 0d1272b), design, bench, coverage,
-mutants and size, and the early run on route-2's placed database (sdc,
-constrained, exceptions, placement). The figures below come from the runs
-named in the table (runs/README.rst gives their commits).
+The next pass is running from a new floorplan, not yet in these figures: the metadata pair moved down to the core's south channel, so that the
+two mouths beside it, where the router leaves its last violations, get 10 um
+instead of 6 (commit 7c1cdb1 on branch `mouth`). Its tree is better than
+route-2's (-33.2 ps after the tree against -42.7 ps), and its first global route
+has no overflow and 2% less wire (-210.5 ps before repair against -223.3 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -102.6 ps placed before setup repair (functional paths); -42.7 ps after the tree's repair; -223.3 ps on global-route parasitics before repair; not yet routed | route-2 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -326.9 ps routed and extracted, without repair after the tree (TNS -146.6 ns); -42.7 ps after the tree's repair; -22.9 ps after repair at global route (grt-4) | route-4 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
-| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; `signoff --early` passes sdc and constrained | place-2 |
-| Hold | no negative slack at the fast corner | -31.0 ps after the tree (macro write pins, left to the ECO stage); -91.2 ps on global-route parasitics | route-2 |
-| Max transition | 100 ps | worst pin 201.6 ps on global-route parasitics (the stage report lists the worst five; the count was not read); not yet routed | route-2 |
-| SLVT share | at most 25% of cells | 1.8% (1,594 of 89,266) at global route | route-2 |
-| Hold buffers | under 10% of cell area | 5.1% of area added by hold repair after the tree | route-2 |
-| Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 45.9% at the start, 54% after placement | route-2 |
-| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes | route-2 |
-| Global route | no overflow | 0 overflow, 1,476,710 um of wire | route-2 |
-| Static IR drop | at most 3% per rail, 4 mW per macro | not analysed yet | open |
+| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | route-4 |
+| Hold | no negative slack at any corner | -108.2 ps (SS), -65.3 ps (FF) | route-4 |
+| Max transition | 100 ps | 8,345 pins over at SS, worst 670.8 ps | route-4 |
+| Clock at port registers | within 44.4 ps of the mean (sign-off) | 153.5 ps at SS | route-4 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 229.6 ps, 275 pins | route-4 |
+| SLVT share | at most 25% of cells | 1.79% (1,594 of 89,266) | route-4 |
+| Hold buffers | under 10% of cell area | 6.86% | route-4 |
+| Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 220.75 x 139.86 um die, 45.9% at the start, 58.2% routed | route-4 |
+| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes; sign-off routing finds no wire above M7 | route-4 |
+| Routing, DRC, LVS | clean | 478 router violations, 9 DRC markers, 74 LVS shorts | route-4 |
+| Static IR drop | at most 3% per rail, 4 mW per macro | 8.56% (VDD), 8.26% (VSS), with 10.2 mW a macro | route-4 |
+| Power | workload activity | 235.9 mW, 184.0 mW of it in the macros | route-4 |
 | Throughput | one packet every 12 cycles | 10.65 cycles per packet (bench workload) | bench |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 only when the match unit breaks its rule (see the specification, section Pipeline) | bench |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
-| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches (route-2); shift simulation passed on the trial netlist, not yet run on route-2 | route-2, own checks |
-| Size | about 50,000 cells (estimate) | 58,855 cells synthesized at the 48-slot window | route-2 |
-| Bench | self-checking, mutants, coverage | 10 runs pass; mutants 30/30 and 20/20; 100% of 381 lines and 197 branches | bench |
+| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | route-4 |
+| Size | about 50,000 cells (estimate) | 58,837 cells synthesized at the 48-slot window | route-4 |
+| Bench | self-checking, mutants, coverage | bench, mutants and coverage pass (100% of lines and branches); on the final netlist every test passes from random flop states | route-4 |
 
 Open items are listed in `signoff/pending`. Known weaknesses:
 
@@ -94,19 +86,29 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   the macros' write pins short, so the macros' 50 ps hold time now needs
   delay cells there. Hold repair after the tree keeps 50 ps of setup slack
   and leaves about 30 ps of hold at those pins to the ECO stage.
-- Detailed routing takes about four hours to reach 500 violations and six to
-  reach 16, and its later passes use about two cores, because their violations
-  gather at the two mouths beside the metadata column, where the middle
-  slices' logic spills below the bank row. More global-route reserve there
-  (grt-5) only overflowed, so the placement must leave room at the mouths;
-  that needs a new placement and has not been tried.
+- Detailed routing of route-2's global route takes 2 h 20 min with 14 threads
+  to reach 478 violations (11 passes) and, at eight threads, about six hours
+  to reach 16. Its later passes use about two cores, because their violations
+  gather at the two mouths beside the metadata column. More global-route
+  reserve there (grt-5) only overflowed, so the floorplan now leaves room at
+  the mouths; that run has not reached detailed routing.
 - The stock repair at global route ends with an incremental route that did
   not end in two hours; the flow's own hook routes the whole design again
   instead, and has not yet been seen to finish (grt-4 stopped at the stock
   30 extra iterations with 82 units of overflow).
-- The hand-off views (`make handoff`: GDS, abstract LEF, netlist, a timing
-  view at each corner, SPEF and both modes' SDC) and the ECO stage have not
-  been run, since no routed database exists.
+- The hand-off views (GDS, abstract LEF, netlist, a timing view at each
+  corner, SPEF and both modes' SDC) were written from route-4 by the commands
+  of `make handoff`, called directly; the target itself has not run. The ECO
+  stage has not been run, since route-4 is too far from timing closure for it.
+- The IR-drop figure counts 10.2 mW in each macro: sign-off adds the
+  specification's 4 mW to the 6.2 mW that the macro's Liberty view gives at
+  the workload's activity. How the 4 mW of the specification should be
+  applied is open, and the grid above M4 needs more straps over the bank row
+  in either case.
+- Sign-off holds every register on a port path within 44.4 ps of the mean
+  clock arrival. The update's byte-pick registers in all 16 slices are port
+  registers, spread over the whole core, and the tree does not yet balance
+  them as one group (153.5 ps at SS).
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
   and M3, and needs 18 extra iterations and 30 minutes for it; the overflow
   sits over the key crossbar and around the metadata column.
@@ -114,8 +116,8 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
   carry a mask.
-- CI takes about 50 minutes (global placement alone about 20), over the 20
-  minutes aimed at.
+- CI takes about 43 minutes (2,564 s in its last run; global placement alone
+  19 minutes, mostly on one core), over the 20 minutes aimed at.
 - Flow stages now restart on a change to the content of their inputs
   (checksums in `build/flow/stamps`), not on file dates. A stamp that is
   created for the first time is dated back, so an old build folder is taken
