@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/phv_file.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: all model bench ci ci-flow early clean picture picture-final signoff own-checks scan-shift four-state layout-figures
+.PHONY: all model bench ci ci-flow early clean picture picture-final signoff own-checks scan-shift four-state layout-figures macro-views
 
 all: final
 
@@ -11,8 +11,16 @@ all: final
 model:
 	$(MAKE) -C model/murphi
 
+# Sign-off's Liberty views of the two macros, without their power groups
+MACRO_VIEWS = build/macros/fakeregfile_128x64.lib build/macros/fakeregfile_64x64.lib
+macro-views: $(MACRO_VIEWS)
+
+build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_views.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_views.py $< $@
+
 # Testbench and mutants through sign-off
-bench:
+bench: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 -include flow/flow.mk
@@ -25,11 +33,11 @@ ci-flow: place
 	$(MAKE) check-placed
 	$(MAKE) early
 
-early:
+early: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff-early
 
 # Whole sign-off on the streamed layout, then the project's own checks, which run whatever its verdict
-signoff: final
+signoff: final $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
 
 own-checks: scan-shift four-state layout-figures
@@ -44,7 +52,7 @@ layout-figures: $(FLOW_RESULTS)/6_final.odb
 	ODB=$< openroad -no_init -exit -threads 4 scripts/layout_figures.tcl
 
 clean:
-	rm -rf build/flow build/signoff-bench build/signoff-early
+	rm -rf build/flow build/signoff-bench build/signoff-early build/macros
 
 # Layout picture of the placed database (runs/place/phv_file_placed.png)
 picture: $(PLACED_ODB)

@@ -206,6 +206,13 @@ Changes that followed
   are qualified by those synchronizers. ``signoff run --only
   structure,crossings`` on this database then passed both.
 - ``tb/macros``: the read-and-write check starts at the third clock edge.
+  ``signoff run --only bench,gatesim`` then passed all 20 gate-level runs.
+- Sign-off reads the macros' timing from copies of the kit's Liberty views
+  without their power groups (``scripts/macro_power_views.py``), so that each
+  macro counts the specification's 4 mW alone. ``signoff run --only
+  macros,power,ir`` on this database then gave 124.4 mW and 4.54% of drop on
+  VDD and 3.79% on VSS (31.8 mV), at clock buffers under the bank row
+  (x = 137 to 139 um, y = 40 um), still over 3%.
 
 Not done in this run: the ECO stage (a routed database with -327 ps and 478
 violations is no input for it), repair at global route, and a detailed route

@@ -16,13 +16,17 @@ sdc = ["constraints/phv_file_func.sdc"]
 name = "shift"
 sdc = ["constraints/phv_file_shift.sdc"]
 
+# The macros' Liberty views without their power groups (make macro-views), so that each macro
+# counts the specification's 4 mW alone
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = "build/macros/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+lib = "build/macros/fakeregfile_64x64.lib"
 
 # Register-port handshake and resets
 [[crossing]]

@@ -33,10 +33,12 @@ after the tree, through 11 passes of detailed routing (478 violations left),
 fill, the final stage without the ECO stage, the GDS and the hand-off views.
 `signoff run` then passed lock, size, design, bench, coverage, mutants,
 equivalence, placement, macros, grid, antenna, power, corners, parasitics,
-constraints and goals, and failed timing, slew, clocks, IR drop, routing, DRC,
-LVS and the gate-level simulations from all-ones flops. The structure and
-crossing checks failed for want of configuration entries, which were added, and
-passed when run again on the same database. All misses are in
+constraints and goals, and failed timing, slew, clocks, IR drop, routing, DRC
+and LVS. Three more checks failed on the project's side and passed when run
+again on the same database after the fixes: structure and crossings, which
+lacked configuration entries for the lockup latches and the register-port
+handshake, and the gate-level simulations from all-ones flops, where the macro
+models flagged the power-up state at the first clock edge. All misses are in
 `signoff/pending` with their figures.
 
 The next pass is running from a new floorplan, not yet in these figures: the metadata pair moved down to the core's south channel, so that the
@@ -59,8 +61,8 @@ has no overflow and 2% less wire (-210.5 ps before repair against -223.3 ps).
 | Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 220.75 x 139.86 um die, 45.9% at the start, 58.2% routed | route-4 |
 | Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes; sign-off routing finds no wire above M7 | route-4 |
 | Routing, DRC, LVS | clean | 478 router violations, 9 DRC markers, 74 LVS shorts | route-4 |
-| Static IR drop | at most 3% per rail, 4 mW per macro | 8.56% (VDD), 8.26% (VSS), with 10.2 mW a macro | route-4 |
-| Power | workload activity | 235.9 mW, 184.0 mW of it in the macros | route-4 |
+| Static IR drop | at most 3% per rail, 4 mW per macro | 4.54% (VDD), 3.79% (VSS) with 4 mW a macro; 8.56% in the whole run, which counted 10.2 mW a macro | route-4 |
+| Power | workload activity | 124.4 mW with 4 mW a macro (235.9 mW in the whole run, with the macros' own Liberty power added) | route-4 |
 | Throughput | one packet every 12 cycles | 10.65 cycles per packet (bench workload) | bench |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 only when the match unit breaks its rule (see the specification, section Pipeline) | bench |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
@@ -100,11 +102,13 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   corner, SPEF and both modes' SDC) were written from route-4 by the commands
   of `make handoff`, called directly; the target itself has not run. The ECO
   stage has not been run, since route-4 is too far from timing closure for it.
-- The IR-drop figure counts 10.2 mW in each macro: sign-off adds the
-  specification's 4 mW to the 6.2 mW that the macro's Liberty view gives at
-  the workload's activity. How the 4 mW of the specification should be
-  applied is open, and the grid above M4 needs more straps over the bank row
-  in either case.
+- Sign-off adds the power given for a macro to what the macro's Liberty view
+  states (6.2 mW at the workload's activity for these fake macros). Sign-off
+  therefore reads the macros' timing from copies of the kit's views without
+  their power groups (`make macro-views`, `scripts/macro_power_views.py`), so
+  that each macro counts the specification's 4 mW alone. Route-4's whole run
+  predates this and counted 10.2 mW a macro (8.56% of drop); the power and IR
+  checks run again with the copies gave 4.54%, still over 3%.
 - Sign-off holds every register on a port path within 44.4 ps of the mean
   clock arrival. The update's byte-pick registers in all 16 slices are port
   registers, spread over the whole core, and the tree does not yet balance
