@@ -88,13 +88,16 @@ for {set k 0} {$k < 8} {incr k} {
   place_snapped [dict get $banks [expr {$k + 8}]] [expr {$x + $bank_width}] $row_bottom R180
 }
 
-# Metadata pair under the middle of the row, one channel below it, pins out and read data north
+# Metadata pair under the middle of the row, one channel above the core's south edge, pins out
+# and read data north. With the pair one channel under the row, the middle slices' wires to the
+# south half crowded the two corners where that channel meets the pair's sides, and detailed
+# routing kept its last violations there (route-3), so the pair sits as low as it can.
 set meta_master [[dict get $metas 0] getMaster]
 set meta_width [expr {double([$meta_master getWidth]) / $dbu}]
 set meta_height [expr {double([$meta_master getHeight]) / $dbu}]
 set meta_left [on_site [expr {$core_left + $core_width / 2 - $meta_width}]]
-set meta_bottom [expr {$row_bottom - $channel - $meta_height}]
-if {$meta_bottom < $core_bottom + $channel} {
+set meta_bottom [expr {$core_bottom + $channel}]
+if {$meta_bottom + $meta_height > $row_bottom - $channel} {
   utl::error FLW 814 "Metadata pair does not fit under the bank row."
 }
 place_snapped [dict get $metas 0] $meta_left $meta_bottom MX
