@@ -4,8 +4,8 @@
 # spread pair 2's slice over the whole core (runs/place_3.rst). Each pair k (banks k and
 # k + 8) gets one region: its column of the bank row, split at the middle of the channels
 # to its neighbours and out to the core edge at the two ends of the row, a band of
-# region_band um above the row, and below it the channel down to the metadata macros'
-# top edge. The metadata pair gets the column under that edge. Regions must not reach
+# region_band um above the row, and a band of region_below um under it. The metadata pair
+# gets the column under its macros' top edge. Regions must not reach
 # over another group's macro, because global placement sees a macro only in its own
 # group: the first version, with 9 um below the row, put pair 4's cells over a metadata
 # macro and the detailed placer could not place them. Sourced as PRE_GLOBAL_PLACE_TCL.
@@ -14,6 +14,10 @@
 # other cell out of them, so each is sized for its own logic: a pair's slices have about
 # 300 um2 of cells, and a column 6 um below and 12 um above the row has about 600 um2
 # of free sites.
+# The band under the row stops short of the metadata macros, which leaves a free channel
+# above them. Buffers that the resizer drops over the middle of the row are legalized
+# outside the regions, and with the band reaching down to the lowered metadata pair, 43 of
+# them lay further than the detailed placer's 100 rows from the nearest free row (DPL-0036).
 # Global placement counts a fixed cell in a region's area only if the cell is in the
 # region's group, so the macros join their group too. It also counts every placement
 # blockage of the core into each region's fixed area, wherever the blockage lies, so
@@ -21,6 +25,7 @@
 # here; the regions' own density now keeps those channels from filling up.
 
 set region_band 12.0
+set region_below 6.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,6 +68,7 @@ utl::info FLW 828 "Removed $removed soft blockages of the pin channels."
 
 # Pair columns, in database units
 set band [expr {round($region_band * $dbu)}]
+set below [expr {round($region_below * $dbu)}]
 set columns {}
 for {set k 0} {$k < 8} {incr k} {
   lassign [region_box_um [dict get $banks $k]] left bottom _ top
@@ -124,7 +130,7 @@ for {set k 0} {$k < 8} {incr k} {
   } else {
     set x_max [expr {($right + [lindex $columns [expr {$k + 1}] 0]) / 2}]
   }
-  set group [create_region_group pair$k [list [list $x_min $meta_top $x_max [expr {$row_top + $band}]]]]
+  set group [create_region_group pair$k [list [list $x_min [expr {$row_bottom - $below}] $x_max [expr {$row_top + $band}]]]]
   if {![dict exists $members pair$k]} {
     utl::error FLW 824 "No slice cells found for bank pair $k."
   }
@@ -133,7 +139,7 @@ for {set k 0} {$k < 8} {incr k} {
   }
   utl::info FLW 825 [format "Region pair%d: %d cells, x %.2f to %.2f um, y %.2f to %.2f um." $k \
     [llength [dict get $members pair$k]] [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
-    [expr {double($meta_top) / $dbu}] [expr {double($row_top + $band) / $dbu}]]
+    [expr {double($row_bottom - $below) / $dbu}] [expr {double($row_top + $band) / $dbu}]]
 }
 
 # Metadata column: under the two macros' top edge, with 9 um either side
