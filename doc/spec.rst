@@ -802,8 +802,12 @@ needs bits ``64k+63:64k`` of every beat, and the arrival bus narrows from the
 west edge while the departure bus widens toward the east edge. The row is 8
 pairs of 16.72 um plus 9 channels of 6 um, which is 187.8 um of the 215.3 um
 width. Banks are turned so that their read-data pins are at the north end (MX
-with pins west, R180 with pins east). The two metadata macros form a pair 6 um
-below the centre of the row. The row spans y = 46.1 to 79.7 um, so the band
+with pins west, R180 with pins east). The two metadata macros form a pair under
+the centre of the row, 6 um above the core's south edge, which leaves a channel
+of about 10 um between them and the row. With the pair one channel under the
+row, the wires between the middle slices and the south half crowded the two
+corners where that channel met the pair's sides, and detailed routing left its
+last violations there (runs route-3 and route-4). The row spans y = 46.1 to 79.7 um, so the band
 north of it is about 57 um high.
 
 North of the row are the key crossbar and key register (pins at the north
@@ -851,7 +855,7 @@ pass-through entry (73.9 um) lies west of the key, update and extraction pins,
 and the pass-through exit on the south edge is placed at the same x.
 
 Placement holds three kinds of logic in regions. Each bank pair's slices stay
-in their column of the row, from the metadata macros' top edge to 12 um north
+in their column of the row, from 6 um south to 12 um north
 of the row, and the metadata slices in a column under their macros. The two
 pass-through stages stay in bands along the north and south edges under the
 bus pins, sized for half density (about 55 × 5 um each), so that the full
