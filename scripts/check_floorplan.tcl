@@ -105,8 +105,8 @@ check [expr {$meta0_orient eq "MX" && $meta1_orient eq "R180"}] \
   "metadata pair: $meta0_orient (MX), $meta1_orient (R180)"
 check [expr {abs($meta1_left - $meta0_right) < 0.001 && $meta0_bottom == $meta1_bottom}] "metadata pair back to back"
 set offset [expr {($meta0_left + $meta1_right) / 2 - ($core_left + $core_width / 2)}]
-check [expr {abs($offset) <= 1.0 && $row_bottom - $meta0_top >= 5.9}] \
-  [format "metadata pair %.2f um off the centre line and %.2f um under the row" $offset [expr {$row_bottom - $meta0_top}]]
+check [expr {abs($offset) <= 1.0 && $row_bottom - $meta0_top >= 9.9}] \
+  [format "metadata pair %.2f um off the centre line and %.2f um under the row (10)" $offset [expr {$row_bottom - $meta0_top}]]
 
 # Regions: every slice's synthesized logic inside its pair's column, channels included
 proc region_boxes {name} {
