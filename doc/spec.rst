@@ -770,8 +770,18 @@ pins (``VDD``, ``VSS``). Signals route on M1 to M7 only.
 
 The static drop limit is 3% per rail. The IR analysis is run at the typical
 corner (0.7 V), so that is 21 mV on ``VDD`` and 21 mV on ``VSS``. At 4 mW per
-macro the 18 macros alone draw 72 mW, about 103 mA. The standard-cell part
-comes from the power of the testbench's workload run, which is not yet in. The
+macro the 18 macros alone draw 72 mW, about 103 mA. The workload run on the
+first routed layout (route-4) adds 52 mW in the standard cells, 124 mW in all.
+Sign-off adds the power given for a macro to what its Liberty view states, so
+it reads the macros from copies of their views without power groups, and each
+macro counts 4 mW alone.
+
+With M7 to M9 straps every 21.6 um that layout dropped 31.8 mV (4.5%) on
+``VDD``, at clock buffers just under the bank row. A trial analysis of the same
+instance power on the tree's database halved the drop with M7, M8 and M9
+straps every 10.8 um, and reached about 3% of the slow corner's supply with
+M5 and M6 at 5.4 um as well. The grid therefore has M7 to M9 at 10.8 um, and
+M5 and M6 stay at 10.8 um to keep their tracks for the crossbar. The
 block is one flat level, so the whole 3% is the block's own share at this
 level, and no flat timing across a hierarchy is needed.
 

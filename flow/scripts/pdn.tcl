@@ -11,9 +11,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.8
+# M7 to M9 at 10.8 um: at 21.6 um the static drop was 4.54% on VDD at sign-off (route-4), and a
+# trial analysis on route-4's tree database with its instance power gave half the drop at 10.8 um
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.8
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.8
 
 # V6 and V8 arrays at pdngen's own cut pitch break the deck's via spacing
 add_pdn_connect -grid core -layers {M1 M2}
