@@ -770,8 +770,18 @@ pins (``VDD``, ``VSS``). Signals route on M1 to M7 only.
 
 The static drop limit is 3% per rail. The IR analysis is run at the typical
 corner (0.7 V), so that is 21 mV on ``VDD`` and 21 mV on ``VSS``. At 4 mW per
-macro the 18 macros alone draw 72 mW, about 103 mA. The standard-cell part
-comes from the power of the testbench's workload run, which is not yet in. The
+macro the 18 macros alone draw 72 mW, about 103 mA. The workload run on the
+first routed layout (route-4) adds 52 mW in the standard cells, 124 mW in all.
+Sign-off adds the power given for a macro to what its Liberty view states, so
+it reads the macros from copies of their views without power groups, and each
+macro counts 4 mW alone.
+
+With M7 to M9 straps every 21.6 um that layout dropped 31.8 mV (4.5%) on
+``VDD``, at clock buffers just under the bank row. A trial analysis of the same
+instance power on the tree's database halved the drop with M7, M8 and M9
+straps every 10.8 um, and reached about 3% of the slow corner's supply with
+M5 and M6 at 5.4 um as well. The grid therefore has M7 to M9 at 10.8 um, and
+M5 and M6 stay at 10.8 um to keep their tracks for the crossbar. The
 block is one flat level, so the whole 3% is the block's own share at this
 level, and no flat timing across a hierarchy is needed.
 
@@ -802,8 +812,12 @@ needs bits ``64k+63:64k`` of every beat, and the arrival bus narrows from the
 west edge while the departure bus widens toward the east edge. The row is 8
 pairs of 16.72 um plus 9 channels of 6 um, which is 187.8 um of the 215.3 um
 width. Banks are turned so that their read-data pins are at the north end (MX
-with pins west, R180 with pins east). The two metadata macros form a pair 6 um
-below the centre of the row. The row spans y = 46.1 to 79.7 um, so the band
+with pins west, R180 with pins east). The two metadata macros form a pair under
+the centre of the row, 6 um above the core's south edge, which leaves a channel
+of about 10 um between them and the row. With the pair one channel under the
+row, the wires between the middle slices and the south half crowded the two
+corners where that channel met the pair's sides, and detailed routing left its
+last violations there (runs route-3 and route-4). The row spans y = 46.1 to 79.7 um, so the band
 north of it is about 57 um high.
 
 North of the row are the key crossbar and key register (pins at the north
@@ -851,7 +865,7 @@ pass-through entry (73.9 um) lies west of the key, update and extraction pins,
 and the pass-through exit on the south edge is placed at the same x.
 
 Placement holds three kinds of logic in regions. Each bank pair's slices stay
-in their column of the row, from the metadata macros' top edge to 12 um north
+in their column of the row, from 6 um south to 12 um north
 of the row, and the metadata slices in a column under their macros. The two
 pass-through stages stay in bands along the north and south edges under the
 bus pins, sized for half density (about 55 × 5 um each), so that the full
