@@ -177,6 +177,24 @@ until a clock tree exists. Area is the core outline and the design area
      - 0
      - 478 router violations, 9 DRC markers (deck on 65 of 322 windows), 74 LVS shorts
      - 216.43 x 135.54 um core, 220.75 x 139.86 um die, 58.2% utilization, wire length 1,285,818 um
+   * - grt-6
+     - 4c99243
+     - global route, repair and second global route; metadata pair lowered (7c1cdb1)
+     - -378.3 (second route; -47.3 after repair on the first route; -82.7 placed, functional)
+     - -193,516 (second route)
+     - -247.5 (second route; -53.1 after repair)
+     - 0 (first route, 17 extra iterations), 0 (second route, 20 extra iterations)
+     - not run
+     - 57.7% after the tree, wire length 1,447,571 um (first route), 1,552,962 um (second)
+   * - cts-7
+     - 4c99243
+     - clock tree with -balance_levels on grt-6's placement
+     - -33.2 (after the tree's repair, as grt-6)
+     - as grt-6
+     - as grt-6
+     - not run
+     - not run
+     - the same tree (the option is obsolete)
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -205,5 +223,7 @@ hops). The records:
   sit, and the stock and own repairs at global route.
 * ``route_4.rst``: the first routed database, GDS and whole sign-off run, and
   the misses that it showed.
+* ``grt_6.rst``: the metadata pair lowered, through the repair and second
+  global route, and the tree with ``-balance_levels`` (cts-7).
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

@@ -41,11 +41,16 @@ handshake, and the gate-level simulations from all-ones flops, where the macro
 models flagged the power-up state at the first clock edge. All misses are in
 `signoff/pending` with their figures.
 
-The next pass is running from a new floorplan, not yet in these figures: the metadata pair moved down to the core's south channel, so that the
-two mouths beside it, where the router leaves its last violations, get 10 um
-instead of 6 (commit 7c1cdb1 on branch `mouth`). Its tree is better than
-route-2's (-33.2 ps after the tree against -42.7 ps), and its first global route
-has no overflow and 2% less wire (-210.5 ps before repair against -223.3 ps).
+Since route-4, the flow has changed in three ways that have not yet been
+routed, so the figures below are route-4's (commit e28252c for its record). The
+metadata pair now sits 6 um above the core's south edge, which leaves a 10 um
+channel between it and the bank row where route-4 left its last violations.
+Run grt-6 took that floorplan through global routing (runs/grt_6.rst): -82.7 ps
+placed and -33.2 ps after the tree (route-2: -102.6 and -42.7), and a first
+global route with no overflow in 21 min and 2% less wire. The M7 to M9 straps
+are now every 10.8 um instead of 21.6, which halved the drop in a trial
+analysis of route-4's power. Sign-off reads the macros with the specification's
+4 mW alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,11 +98,14 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   to reach 16. Its later passes use about two cores, because their violations
   gather at the two mouths beside the metadata column. More global-route
   reserve there (grt-5) only overflowed, so the floorplan now leaves room at
-  the mouths; that run has not reached detailed routing.
+  the mouths (grt-6); that floorplan has not reached detailed routing.
 - The stock repair at global route ends with an incremental route that did
-  not end in two hours; the flow's own hook routes the whole design again
-  instead, and has not yet been seen to finish (grt-4 stopped at the stock
-  30 extra iterations with 82 units of overflow).
+  not end in two hours, and the flow's own hook, which routes the whole design
+  again, undoes the repair: grt-6's second route converged, but on its wires
+  setup fell from -47.3 ps back to -378.3 ps, with 1 ns of slew at leaf buffers
+  of the tree. The repair at global route has to keep the repaired nets'
+  routes; until it does, the flow's global-route stage gives no good start for
+  detailed routing.
 - The hand-off views (GDS, abstract LEF, netlist, a timing view at each
   corner, SPEF and both modes' SDC) were written from route-4 by the commands
   of `make handoff`, called directly; the target itself has not run. The ECO
@@ -112,7 +120,10 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 - Sign-off holds every register on a port path within 44.4 ps of the mean
   clock arrival. The update's byte-pick registers in all 16 slices are port
   registers, spread over the whole core, and the tree does not yet balance
-  them as one group (153.5 ps at SS).
+  them as one group (153.5 ps at SS). Several clock gates drive registers all
+  over the core (the update's gate 155 registers in every slice, with 118 um
+  of average sink wire), and the tree builder's `-balance_levels` is obsolete
+  in this OpenROAD (cts-7).
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
   and M3, and needs 18 extra iterations and 30 minutes for it; the overflow
   sits over the key crossbar and around the metadata column.
