@@ -195,6 +195,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - the same tree (the option is obsolete)
+   * - cts-8
+     - 4c99243
+     - clock tree with buffers every 40 um on its branches, on grt-6's placement
+     - -37.3 (after the tree's repair)
+     - -325.4
+     - not read
+     - not run
+     - not run
+     - hold buffers 5.28% of cell area (grt-6: 6.36%); port registers 178.8 ps apart at SS
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -224,6 +233,6 @@ hops). The records:
 * ``route_4.rst``: the first routed database, GDS and whole sign-off run, and
   the misses that it showed.
 * ``grt_6.rst``: the metadata pair lowered, through the repair and second
-  global route, and the tree with ``-balance_levels`` (cts-7).
+  global route, and two trial trees (cts-7, cts-8).
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

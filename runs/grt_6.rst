@@ -134,3 +134,11 @@ lie all over the core: the update's gate ``update/_406_`` drives 155
 registers in every slice with 118 um of average sink wire, and the
 departure's beat gates 106 to 111 um. That needs
 gates placed with their registers or a balanced trunk, and was not tried.
+
+A second trial (cts-8) added ``-distance_between_buffers 40`` instead, since
+one branch net of the register tree (``clknet_2_1_0_clk_regs``) reaches from
+x = 5 to 207 um with 13 sinks behind a single BUFx12. The port registers then
+spanned 359.5 to 538.3 ps at SS (178.8 ps, against 191.1), hold buffers fell
+from 6.36% to 5.28% of the cell area, and setup after the tree's repair was
+-37.3 ps (-33.2). Neither option brings the port registers within 44.4 ps of
+their mean.
