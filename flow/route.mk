@@ -2,14 +2,19 @@
 
 # Global route
 # The clock nets keep default rules (route.tcl), since the repair at this stage once stopped with
-# GRT-0183 (heap underflow) on a clock trunk net that carried a non-default rule. The repair on
-# global-route parasitics took setup from -223.3 to -30.3 ps and hold from -91.2 to -19.6 ps on
-# route-2's and route-3's copies, for 1.2% more area. The repaired cells are legalized and the whole
-# design is routed again in global_route_repair.tcl, because the stock repair's incremental route
-# after the timing repair did not end in two hours.
+# GRT-0183 (heap underflow) on a clock trunk net that carried a non-default rule. The stock repair is
+# off, and global_route_repair.tcl repairs on the first route's parasitics, legalizes only the cells
+# that the repair added or resized, and routes their nets again incrementally, so the other nets
+# keep the routes that the repair was timed on.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+
+# Detailed route
+# Route-4's passes 6 to 11 took 4 to 9 minutes each and removed 2,178 down to 478 violations, the last
+# in the two mouths beside the metadata pair. The route stops after 11 passes, and the ECO stage's
+# detailed route works on what is left.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Fill
 # Fillers and decaps of all three Vts, because the filler placement fills each gap with the Vt of

@@ -1,27 +1,81 @@
-# Repair on global-route parasitics, then a second global route from the start
+# Repair on global-route parasitics, keeping the first route
 
-# The stock repair at this stage routes the repaired nets again incrementally. On route-2 and route-3
-# that last incremental route was still in its maze router after two hours (the first global route
-# took 28 minutes), so the stock repair is off (SKIP_INCREMENTAL_REPAIR) and the whole design is routed
-# again once the repaired cells are legal.
+# Grt-6 routed the whole design again after this repair and lost it: setup went from -47.3 ps on the
+# first route's parasitics to -378.3 ps on the second route's, because repaired nets and the tree's
+# branch nets took new, longer paths. The routes are therefore kept. The repair commands route the
+# nets that they change themselves, and only the nets of cells that legalization moves are routed
+# again. Route-3's stock repair stalled in that last incremental route because legalization had moved
+# every cell (0.3 um on average), so cells that the repair left alone are locked while it runs.
+set block [ord::get_db_block]
+set ::grt_repair_start [clock seconds]
+
+proc report_grt_state {label} {
+  puts "Global route $label, [expr {([clock seconds] - $::grt_repair_start) / 60}] min into the repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# Legalize new and resized cells only, then route their nets again
+proc legalize_changed {before step} {
+  set block [ord::get_db_block]
+  set changed 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 871 "$step: $changed cells added or resized."
+  global_route -start_incremental
+  # A new cell with no free site near it among the locked ones fails legalization (DPL-0036), and
+  # then every cell may move.
+  if {[catch {detailed_placement} error]} {
+    utl::warn FLW 872 "$step: legalization with unchanged cells locked failed ($error), so all cells may move."
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  # Overflow left by this route is reported rather than fatal, so that the repaired database is kept.
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_after_$step.rpt
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+report_grt_state "before the repair"
+
+# Slew and load
+set before [cell_masters]
 repair_design_helper
-estimate_parasitics -global_routing
-repair_timing_helper
-detailed_placement
-check_placement
+legalize_changed $before repair_design
 
-# The second route needs more extra iterations than the first (18). Grt-4's had 310 overflowed gcells
-# after 5 and 4 after 30, where the stock limit stopped it with GRT-0116 (82 units of overflow).
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt \
-  -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# Setup and hold
+estimate_parasitics -global_routing
+report_grt_state "after repair_design"
+set before [cell_masters]
+repair_timing_helper
+legalize_changed $before repair_timing
 write_guides $::env(RESULTS_DIR)/route.guide
 
-# Checks after the second route
+# Checks on the kept routes
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_tns
-report_worst_slack -max
-report_worst_slack -min
+report_grt_state "after the repair"
