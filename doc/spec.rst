@@ -864,9 +864,11 @@ of 215.3 um, and each side takes 105.0 um of 135.0 um. On the north edge the
 pass-through entry (73.9 um) lies west of the key, update and extraction pins,
 and the pass-through exit on the south edge is placed at the same x.
 
-Placement holds three kinds of logic in regions. Each bank pair's slices stay
-in their column of the row, from 6 um south to 12 um north
-of the row, and the metadata slices in a column under their macros. The two
+Placement holds four kinds of logic in regions. Each bank pair's slices stay
+in their column of the row, from 2 um south to 6 um north of the row, and the
+lane match of both slices (the byte picks and the logic in front of them) in a
+10 um strip of the same column above that, on the side of the update pins. The
+metadata slices stay in a column under their macros. The two
 pass-through stages stay in bands along the north and south edges under the
 bus pins, sized for half density (about 55 × 5 um each), so that the full
 cycle between the stages is left for the 135 um from north to south. Every

@@ -10,22 +10,30 @@
 # group: the first version, with 9 um below the row, put pair 4's cells over a metadata
 # macro and the detailed placer could not place them. Sourced as PRE_GLOBAL_PLACE_TCL.
 #
+# The lane match in front of both slices' byte picks gets a strip of its own, request_band
+# um high, on top of the pair's band. Its inputs are the update's slot and byte enable ports
+# on the north edge, but inside the pair column global placement pulled it toward the write
+# pins at the south half of the macros. Five slices' picks then sat under the row, at -52 to
+# -7 ps from the ports, against +16 to +42 ps for those above it (run place-6).
+#
 # The regions are inclusive for the detailed placer, but global placement keeps every
-# other cell out of them, so each is sized for its own logic: a pair's slices have about
-# 300 um2 of cells, and a column 6 um below and 12 um above the row has about 600 um2
-# of free sites.
-# The band under the row stops short of the metadata macros, which leaves a free channel
-# above them. Buffers that the resizer drops over the middle of the row are legalized
-# outside the regions, and with the band reaching down to the lowered metadata pair, 43 of
-# them lay further than the detailed placer's 100 rows from the nearest free row (DPL-0036).
+# other cell out of them, so each is sized for its own logic: a pair's lane match has about
+# 100 um2 of cells in a strip of about 230 um2, and the rest of its slices about 170 um2 in
+# a column with about 380 um2 of free sites.
+# Buffers that the resizer drops over the middle of the row are legalized outside the
+# regions, so the regions over the row stay 51.6 um high in all. With the band under the
+# row reaching down to the lowered metadata pair, 43 of them lay further than the detailed
+# placer's 100 rows from the nearest free row (DPL-0036), and 44 did with the strip added
+# on top of the former 12 um band, so the bands are now 2 um under the row and 6 um above it.
 # Global placement counts a fixed cell in a region's area only if the cell is in the
 # region's group, so the macros join their group too. It also counts every placement
 # blockage of the core into each region's fixed area, wherever the blockage lies, so
 # the soft blockages of the pin channels, which all lie inside the regions, are removed
 # here; the regions' own density now keeps those channels from filling up.
 
-set region_band 12.0
-set region_below 6.0
+set region_band 6.0
+set region_below 2.0
+set request_band 10.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -118,6 +126,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Lane match: every cell of the slice whose output reaches a byte pick through logic alone
+proc request_cone {flops prefix} {
+  set cone [dict create]
+  set pending {}
+  foreach flop $flops {
+    lappend pending [$flop findITerm D]
+  }
+  while {[llength $pending] > 0} {
+    set net [[lindex $pending end] getNet]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [dict exists $cone $inst] ||
+          [string first $prefix [$inst getName]] != 0 || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  return [concat $flops [dict keys $cone]]
+}
+
+set picks [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(bank_slice\\?\[\d+\\?\]\.slice/)merge\.(pick|taken)} [$inst getName] -> prefix] &&
+      [[$inst getMaster] isSequential]} {
+    dict lappend picks $prefix $inst
+  }
+}
+if {[dict size $picks] != 16} {
+  utl::error FLW 831 "Expected byte picks in 16 bank slices, found [dict size $picks]."
+}
+set requests [dict create]
+set request_cells [dict create]
+dict for {prefix flops} $picks {
+  regexp {\[(\d+)\\?\]} $prefix -> bank
+  foreach inst [request_cone $flops $prefix] {
+    dict lappend requests pair[expr {$bank % 8}] $inst
+    dict set request_cells $inst 1
+  }
+}
+
 for {set k 0} {$k < 8} {incr k} {
   lassign [lindex $columns $k] left right
   if {$k == 0} {
@@ -134,12 +192,26 @@ for {set k 0} {$k < 8} {incr k} {
   if {![dict exists $members pair$k]} {
     utl::error FLW 824 "No slice cells found for bank pair $k."
   }
-  foreach inst [concat [dict get $members pair$k] [list [dict get $banks $k] [dict get $banks [expr {$k + 8}]]]] {
+  set slice_cells {}
+  foreach inst [dict get $members pair$k] {
+    if {![dict exists $request_cells $inst]} {
+      lappend slice_cells $inst
+    }
+  }
+  foreach inst [concat $slice_cells [list [dict get $banks $k] [dict get $banks [expr {$k + 8}]]]] {
     $group addInst $inst
   }
   utl::info FLW 825 [format "Region pair%d: %d cells, x %.2f to %.2f um, y %.2f to %.2f um." $k \
-    [llength [dict get $members pair$k]] [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
+    [llength $slice_cells] [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
     [expr {double($row_bottom - $below) / $dbu}] [expr {double($row_top + $band) / $dbu}]]
+
+  set request_top [expr {$row_top + $band + round($request_band * $dbu)}]
+  set group [create_region_group request$k [list [list $x_min [expr {$row_top + $band}] $x_max $request_top]]]
+  foreach inst [dict get $requests pair$k] {
+    $group addInst $inst
+  }
+  utl::info FLW 832 [format "Region request%d: %d cells, y %.2f to %.2f um." $k \
+    [llength [dict get $requests pair$k]] [expr {double($row_top + $band) / $dbu}] [expr {double($request_top) / $dbu}]]
 }
 
 # Metadata column: under the two macros' top edge, with 9 um either side
