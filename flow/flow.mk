@@ -57,31 +57,37 @@ $(STAMPS)/detailed_route.md5: $(FLOW_ROOT)/flow/route.mk
 $(STAMPS)/eco.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/hold_cells.tcl
 $(STAMPS)/final.md5: $(FLOW_ROOT)/flow/final.mk $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
 
+# Stock metrics
+# The stock metrics of the stages through placement time every path at both corners and the
+# power, which took up to 2 minutes a stage (run place-6). The placed timing is read with OpenSTA on
+# 3_place.odb for the run records, so these stages skip them, as the tree step does.
+ORFS_WITHOUT_METRICS = $(ORFS) SKIP_REPORT_METRICS=1
+
 $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS_WITHOUT_METRICS) synth
 
 # The scan step rebuilds every flop under its own name, which leaves the floorplan's
 # written SDC with emptied exceptions, so the synthesis SDC is carried over instead.
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.md5
-	$(ORFS) do-2_1_floorplan
+	$(ORFS_WITHOUT_METRICS) do-2_1_floorplan
 	cp $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/2_1_floorplan.sdc
-	$(ORFS) do-2_floorplan.sdc
+	$(ORFS_WITHOUT_METRICS) do-2_floorplan.sdc
 
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(STAMPS)/macros.md5
-	$(ORFS) do-2_2_floorplan_macro
+	$(ORFS_WITHOUT_METRICS) do-2_2_floorplan_macro
 
 $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb $(STAMPS)/tapcell.md5
-	$(ORFS) do-2_3_floorplan_tapcell
+	$(ORFS_WITHOUT_METRICS) do-2_3_floorplan_tapcell
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.md5
-	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan
+	$(ORFS_WITHOUT_METRICS) do-2_4_floorplan_pdn do-2_floorplan
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/global_place.md5
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_WITHOUT_METRICS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(STAMPS)/place.md5
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_WITHOUT_METRICS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # The stock metrics of the tree step are taken before post_cts.tcl, which reports the tree and the
 # repaired timing itself, so they are skipped.
