@@ -865,9 +865,9 @@ pass-through entry (73.9 um) lies west of the key, update and extraction pins,
 and the pass-through exit on the south edge is placed at the same x.
 
 Placement holds four kinds of logic in regions. Each bank pair's slices stay
-in their column of the row, from 2 um south to 6 um north of the row, and the
-lane match of both slices (the byte picks and the logic in front of them) in a
-10 um strip of the same column above that, on the side of the update pins. The
+in their column of the row, from 2 um south to 8 um north of the row, and the
+lane match of both slices (the byte picks and the logic in front of them) in an
+8 um strip of the same column above that, on the side of the update pins. The
 metadata slices stay in a column under their macros. The two
 pass-through stages stay in bands along the north and south edges under the
 bus pins, sized for half density (about 55 × 5 um each), so that the full

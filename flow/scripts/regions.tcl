@@ -17,23 +17,25 @@
 # -7 ps from the ports, against +16 to +42 ps for those above it (run place-6).
 #
 # The regions are inclusive for the detailed placer, but global placement keeps every
-# other cell out of them, so each is sized for its own logic: a pair's lane match has about
-# 100 um2 of cells in a strip of about 230 um2, and the rest of its slices about 170 um2 in
-# a column with about 380 um2 of free sites.
+# other cell out of them, so each is sized for its own logic. With its padding, a pair's lane
+# match takes about 143 um2 of a 184 um2 strip, and the rest of its slices about 286 um2 of
+# the 415 um2 that the column leaves beside the macros and their halos. With a 6 um band and a
+# 10 um strip the columns were 77% full, and two of three placements failed in the detailed
+# placer's pass over one column (DPL-0017), so the band and the strip are 8 um each.
 # Buffers that the resizer drops over the middle of the row are legalized outside the
 # regions, so the regions over the row stay 51.6 um high in all. With the band under the
 # row reaching down to the lowered metadata pair, 43 of them lay further than the detailed
 # placer's 100 rows from the nearest free row (DPL-0036), and 44 did with the strip added
-# on top of the former 12 um band, so the bands are now 2 um under the row and 6 um above it.
+# on top of the former 12 um band, so the band under the row is now 2 um.
 # Global placement counts a fixed cell in a region's area only if the cell is in the
 # region's group, so the macros join their group too. It also counts every placement
 # blockage of the core into each region's fixed area, wherever the blockage lies, so
 # the soft blockages of the pin channels, which all lie inside the regions, are removed
 # here; the regions' own density now keeps those channels from filling up.
 
-set region_band 6.0
+set region_band 8.0
 set region_below 2.0
-set request_band 10.0
+set request_band 8.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
