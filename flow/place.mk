@@ -4,6 +4,18 @@
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Routability mode
+# The placer's congestion estimate (top 0.5% and 1% of its routing map) fell from 1.38 to 1.28 in
+# the first inflation round and then stayed between 1.24 and 1.28 for 12 more rounds against the
+# tool's target of 1.01, each round reverting to the same snapshot, about 1,000 iterations or 4
+# minutes in all. What is left is the key crossbar's own wire demand at the north centre, which
+# inflating cells does not move and the global router clears with the reserves of route.tcl, so
+# the mode stops at 1.30 (three rounds in run place-6).
+# Most of the rest of global placement is its timing-driven passes (11 and 3 minutes at four
+# threads in place-6, mostly the first repair of the unbuffered netlist). They stay, because
+# without them the key crossbar missed by 298 ps after placement.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.30
+
 # Padding
 # The first detailed route ended its first pass with 99,007 violations, most of them end-of-line
 # keep-outs and shorts on M2 between the pin accesses of abutting cells, so every cell keeps one
