@@ -166,7 +166,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $picks] != 16} {
-  utl::error FLW 831 "Expected byte picks in 16 bank slices, found [dict size $picks]."
+  utl::error FLW 835 "Expected byte picks in 16 bank slices, found [dict size $picks]."
 }
 set requests [dict create]
 set request_cells [dict create]
@@ -212,7 +212,7 @@ for {set k 0} {$k < 8} {incr k} {
   foreach inst [dict get $requests pair$k] {
     $group addInst $inst
   }
-  utl::info FLW 832 [format "Region request%d: %d cells, y %.2f to %.2f um." $k \
+  utl::info FLW 836 [format "Region request%d: %d cells, y %.2f to %.2f um." $k \
     [llength [dict get $requests pair$k]] [expr {double($row_top + $band) / $dbu}] [expr {double($request_top) / $dbu}]]
 }
 
