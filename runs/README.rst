@@ -204,6 +204,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - hold buffers 5.28% of cell area (grt-6: 6.36%); port registers 178.8 ps apart at SS
+   * - place-6
+     - 4c99243
+     - detailed placement (place-6e) and a global route of it without a tree; three other placements failed or were dropped
+     - -50.0 (key register; -52.0 before, on the update's byte picks)
+     - -348 (-1,979 before)
+     - not read
+     - 0 after 13 extra iterations (9 before, same route)
+     - not run
+     - 15,904 um2 (54%), wire length 1,357,259 um
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -234,5 +243,8 @@ hops). The records:
   the misses that it showed.
 * ``grt_6.rst``: the metadata pair lowered, through the repair and second
   global route, and two trial trees (cts-7, cts-8).
+* ``place_6.rst``: the lane match in a strip of its own above each bank pair,
+  where global placement spends its time, and the three placements that failed
+  or were dropped on the way.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

@@ -41,7 +41,7 @@ handshake, and the gate-level simulations from all-ones flops, where the macro
 models flagged the power-up state at the first clock edge. All misses are in
 `signoff/pending` with their figures.
 
-Since route-4, the flow has changed in three ways that have not yet been
+Since route-4, the flow has changed in four ways that have not yet been
 routed, so the figures below are route-4's (commit e28252c for its record). The
 metadata pair now sits 6 um above the core's south edge, which leaves a 10 um
 channel between it and the bank row where route-4 left its last violations.
@@ -50,7 +50,10 @@ placed and -33.2 ps after the tree (route-2: -102.6 and -42.7), and a first
 global route with no overflow in 21 min and 2% less wire. The M7 to M9 straps
 are now every 10.8 um instead of 21.6, which halved the drop in a trial
 analysis of route-4's power. Sign-off reads the macros with the specification's
-4 mW alone.
+4 mW alone. Placement keeps each bank pair's lane match in a strip of its own
+above the pair, on the side of the update pins (runs/place_6.rst): placed,
+every slice's request path now passes, and the worst slack is -50.0 ps on a
+key register with -347.9 ps in total (-52.0 and -1,978.7 ps before).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -131,8 +134,18 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
   carry a mask.
-- CI takes about 43 minutes (2,564 s in its last run; global placement alone
-  19 minutes, mostly on one core), over the 20 minutes aimed at.
+- CI took 38 to 43 minutes in its last runs, over the 20 minutes aimed at.
+  The placement stages no longer write the stock metrics and global
+  placement stops its routability rounds at an estimate of 1.30. From the
+  stage times of run place-6 that should save about 8 minutes, but `.ci/run`
+  has not been timed since. Most of what is left is global placement's first
+  timing-driven pass (about 10 minutes, one repair of the whole unbuffered
+  netlist), and without timing-driven placement the key crossbar missed by
+  298 ps.
+- The placement of run place-6 routes globally without overflow, but after 13
+  extra iterations against 9. Its extra overflow sat in the channel between
+  the bank row and the metadata pair, which holds 12% more cells now that the
+  pair regions reach only 2 um under the row.
 - Flow stages now restart on a change to the content of their inputs
   (checksums in `build/flow/stamps`), not on file dates. A stamp that is
   created for the first time is dated back, so an old build folder is taken
