@@ -10,8 +10,8 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # tool's target of 1.01, each round reverting to the same snapshot, about 1,000 iterations or 4
 # minutes in all. What is left is the key crossbar's own wire demand at the north centre, which
 # inflating cells does not move and the global router clears with the reserves of route.tcl, so
-# the mode stops at 1.30 (three rounds in run place-6).
-# Most of the rest of global placement is its timing-driven passes (11 and 3 minutes at four
+# the mode stops at 1.30 (two or three rounds in run place-6).
+# Most of the rest of global placement is its timing-driven passes (10 and 2 to 3 minutes at four
 # threads in place-6, mostly the first repair of the unbuffered netlist). They stay, because
 # without them the key crossbar missed by 298 ps after placement.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.30
