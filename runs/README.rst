@@ -204,6 +204,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - hold buffers 5.28% of cell area (grt-6: 6.36%); port registers 178.8 ps apart at SS
+   * - grt-7
+     - 4c99243
+     - global route and repair on the kept route (110e987), stopped in the hold repair
+     - -269.2 (after setup repair; -662.9 before; -38.2 after the tree)
+     - -151,412 (after setup repair)
+     - -235.7 (2,614 endpoints)
+     - 0 (first route, 24 extra iterations), 3 after the incremental route
+     - not run
+     - wire length 1,480,129 um (first route); register clock arrivals 174.4 to 538.0 ps after the tree
    * - place-6
      - 4c99243
      - detailed placement (place-6e) and a global route of it without a tree; three other placements failed or were dropped
@@ -243,6 +252,8 @@ hops). The records:
   the misses that it showed.
 * ``grt_6.rst``: the metadata pair lowered, through the repair and second
   global route, and two trial trees (cts-7, cts-8).
+* ``grt_7.rst``: the repair at global route on the kept first route, and the
+  tree's spread that stops it.
 * ``place_6.rst``: the lane match in a strip of its own above each bank pair,
   where global placement spends its time, and the three placements that failed
   or were dropped on the way.
