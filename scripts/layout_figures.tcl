@@ -203,8 +203,10 @@ if {[file exists $spef_file]} {
 } else {
   puts "NOTE: no SPEF at $spef_file, so parasitics are estimated from placement"
   set parasitics "estimated from placement"
+  # Clock wires are estimated on M5, as the flow estimates them from the clock tree stage on.
   set loaded [catch {
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   } message]
 }
