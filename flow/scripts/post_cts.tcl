@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port register clocks and clock-pin slew
+source [file join [file dirname [info script]] port_skew.tcl]
+
 # Propagated clocks and port budgets
 # The SDC measures the registers' mean clock arrival for the port budgets once the tree is built.
 set ::clock_tree_built 1
