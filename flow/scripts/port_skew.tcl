@@ -41,6 +41,10 @@ proc join_group {inst reference} {
   $group addInst $inst
 }
 
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc clock_gate {master} {
   return [string match ICG* [$master getName]]
 }
@@ -71,6 +75,26 @@ proc sinks {net} {
     }
   }
   return $found
+}
+
+# Midpoint of the early and late rising arrival at the slow corner, in ps, as the port budgets take it
+proc arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    utl::error FLW 831 "No clk arrival at [get_full_name $pin]."
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
 # Gated root buffers beside their gates
@@ -232,3 +256,225 @@ foreach inst [tree_cells] {
 }
 utl::info FLW 834 "Added $copies tree buffers beside registers that were over $reach um from theirs."
 estimate_parasitics -placement
+
+# Port registers
+# As the port budgets count them: registers on clk with a path from an input or to an output,
+# leaving out the resets and the test controls.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {rst_n reg_rst_n scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set clocked [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name [$pin instance]] $pin
+  }
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+                      [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $clocked $name]} {
+      dict set found $name [sta::sta_to_db_pin [dict get $clocked $name]]
+    }
+  }
+  return [dict values $found]
+}
+
+# Clock gate above a clock pin, or "" on the free-running tree
+proc gate_above {iterm} {
+  while {1} {
+    set source [driver [$iterm getNet]]
+    if {$source eq ""} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[clock_gate [$inst getMaster]]} {
+      return $inst
+    }
+    set iterm [tree_input $inst]
+  }
+}
+
+# Register tree taps: free-running buffers with their place and arrival
+proc register_taps {} {
+  set found {}
+  foreach inst [tree_cells] {
+    if {[clock_gate [$inst getMaster]] || [gate_above [tree_input $inst]] ne ""} {
+      continue
+    }
+    set output [tree_output $inst]
+    lassign [center $inst] x y
+    lappend found [list [$output getNet] $x $y [arrival [sta_pin $output]]]
+  }
+  return $found
+}
+
+# Tap for a wanted arrival within a reach, with a penalty for the wire. A tap later than wanted
+# costs three times as much, because padding can only delay.
+proc nearest_tap {taps x y wanted reach per_micron} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y tap_arrival
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set late [expr {$tap_arrival - $wanted}]
+    set cost [expr {($late > 0.0 ? 3.0 * $late : -$late) + $distance * $per_micron}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $tap_arrival]
+    }
+  }
+  return $best
+}
+
+# Target
+# The mean arrival over every register on clk, which the port budgets count from
+sta::worst_slack_cmd max
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set sum [expr {$sum + [arrival $pin]}]
+  incr count
+}
+set ::port_target [expr {$sum / $count}]
+set ::port_window 20.0
+set port_pins [port_registers]
+utl::info FLW 835 [format "%d port registers, target %.1f ps at SS from the mean of %d registers." \
+  [llength $port_pins] $::port_target $count]
+
+# Port registers by the clock gate above them, "" for the free-running tree
+set groups [dict create]
+foreach iterm $port_pins {
+  set gate [gate_above $iterm]
+  dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] $iterm
+}
+
+# Delay still wanted by a group of port registers: its latest one at most the window after the
+# target, or its middle on the target where its registers lie closer than twice the window
+proc wanted_delay {members} {
+  set times [lmap iterm $members {arrival [sta_pin $iterm]}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  return [expr {$::port_target + min($::port_window, ($latest - $earliest) / 2.0) - $latest}]
+}
+
+# Alignment rounds
+# In each round, a gate whose port registers are late moves to an earlier tap of the register tree
+# within 80 um, and one that is early gets a buffer in front of its clock pin. An early leaf of a
+# gated tree gets a buffer in front of its registers, and so do early free-running port registers.
+# A late free-running port register moves to a tap within 40 um that is nearer the target. One
+# BUFx12 adds 23 to 34 ps at SS, hence the 15 ps threshold for padding a gate. A tap takes at
+# most eight new pins, because each one slows the registers already on it.
+proc pad_clock_pins {pins x y reference} {
+  set name clock_pad_$::clock_pads
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $net setSigType CLOCK
+  join_group [[driver $net] getInst] $reference
+  incr ::clock_pads
+}
+
+proc open_taps {taps} {
+  set found {}
+  foreach tap $taps {
+    set net [lindex $tap 0]
+    if {![dict exists $::tap_pins [$net getName]] || [dict get $::tap_pins [$net getName]] < 8} {
+      lappend found $tap
+    }
+  }
+  return $found
+}
+
+proc move_to_tap {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+  dict incr ::tap_pins [$net getName]
+}
+
+set ::clock_pads 0
+set gate_moves 0
+set register_moves 0
+set ::tap_pins [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  sta::worst_slack_cmd max
+  set changes [expr {$::clock_pads + $gate_moves + $register_moves}]
+
+  # Late gates and registers to earlier taps
+  set taps [register_taps]
+  dict for {name members} $groups {
+    set shift [wanted_delay $members]
+    if {$name eq "" || $shift >= -10.0} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock_pin [tree_input $gate]
+    lassign [center $gate] x y
+    set wanted [expr {[arrival [sta_pin $clock_pin]] + $shift}]
+    lassign [nearest_tap [open_taps $taps] $x $y $wanted 80.0 0.5] net
+    if {$net ne "" && $net ne [$clock_pin getNet]} {
+      move_to_tap $clock_pin $net
+      incr gate_moves
+    }
+  }
+  foreach iterm [dict get $groups ""] {
+    set late [expr {[arrival [sta_pin $iterm]] - $::port_target}]
+    if {$late <= $::port_window} {
+      continue
+    }
+    lassign [pin_center $iterm] x y
+    lassign [nearest_tap [open_taps $taps] $x $y [expr {$::port_target - 5.0}] 40.0 1.0] net cost tap_arrival
+    if {$net ne "" && $net ne [$iterm getNet] && abs($tap_arrival + 5.0 - $::port_target) < $late - 5.0} {
+      move_to_tap $iterm $net
+      incr register_moves
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Early gates, leaves and registers padded
+  dict for {name members} $groups {
+    if {$name eq ""} {
+      set leaves [dict create]
+      foreach iterm $members {
+        if {[arrival [sta_pin $iterm]] < $::port_target - $::port_window} {
+          dict lappend leaves [[$iterm getNet] getName] $iterm
+        }
+      }
+      dict for {net_name early} $leaves {
+        lassign [center [[driver [$block findNet $net_name]] getInst]] x y
+        pad_clock_pins [lmap iterm $early {sta_pin $iterm}] $x $y [[lindex $early 0] getInst]
+      }
+      continue
+    }
+    set gate [$block findInst $name]
+    if {[wanted_delay $members] > 15.0} {
+      lassign [center $gate] x y
+      pad_clock_pins [sta_pin [tree_input $gate]] $x $y $gate
+      continue
+    }
+    set leaves [dict create]
+    foreach iterm $members {
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+    dict for {net_name leaf_members} $leaves {
+      set latest [tcl::mathfunc::max {*}[lmap iterm $leaf_members {arrival [sta_pin $iterm]}]]
+      if {$latest < $::port_target - $::port_window} {
+        set net [$block findNet $net_name]
+        set leaf [[driver $net] getInst]
+        lassign [center $leaf] x y
+        pad_clock_pins [lmap iterm [sinks $net] {sta_pin $iterm}] $x $y $leaf
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  if {$::clock_pads + $gate_moves + $register_moves == $changes} {
+    break
+  }
+}
+utl::info FLW 836 "Port registers aligned in [expr {min($round, 4)}] rounds: $gate_moves gate moves,\
+  $register_moves register moves, $::clock_pads padding buffers."
