@@ -675,6 +675,18 @@ arrival and departure beat buffers, the slices' read registers, the key
 register and the pass-through data stages. ``test_mode`` drives the
 test-enable pin of every gate, so the gates are transparent in test.
 
+The port budgets count from the registers' mean clock arrival, so every
+register with a path from an input or to an output is clocked within 5% of the
+period (44.4 ps) of the mean of those registers, at every corner, and no clock
+pin sees more than 60 ps of slew at TT. The stock tree misses both, because
+most port registers sit behind gates whose registers spread across the core.
+After the tree is built, each gate's first tree buffer is placed beside it,
+each leaf buffer on its registers, and registers more than 30 um from their
+buffer get a copy of it. The port registers are then brought within 20 ps of
+the mean arrival of all registers at SS. A late gate is fed from an earlier
+buffer of the register tree, an early gate or leaf gets a buffer in front of
+it, and a free-running port register moves to a buffer nearer the mean.
+
 
 Timing budgets
 ==============

@@ -204,6 +204,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - hold buffers 5.28% of cell area (grt-6: 6.36%); port registers 178.8 ps apart at SS
+   * - cts-9
+     - 4c99243
+     - clock tree on the current placement, port registers aligned after the tree (1b3f9a5)
+     - -58.4 (after the tree's repair; -38.2 without the alignment)
+     - -335
+     - -31.3
+     - not run
+     - not run
+     - hold buffers 7.25% of cell area; port registers 46.5 ps apart at SS (169.4 without)
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -234,5 +243,7 @@ hops). The records:
   the misses that it showed.
 * ``grt_6.rst``: the metadata pair lowered, through the repair and second
   global route, and two trial trees (cts-7, cts-8).
+* ``cts_9.rst``: the port registers' clock arrivals and the clock-pin slew
+  after the tree, what spread them and how the tree stage now aligns them.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
