@@ -222,6 +222,15 @@ until a clock tree exists. Area is the core outline and the design area
      - 0 after 13 extra iterations (9 before, same route)
      - not run
      - 15,904 um2 (54%), wire length 1,357,259 um
+   * - cts-9
+     - 4c99243
+     - clock tree on the current placement, port registers aligned after the tree (1b3f9a5)
+     - -58.4 (after the tree's repair; -38.2 without the alignment)
+     - -335
+     - -31.3
+     - not run
+     - not run
+     - hold buffers 7.25% of cell area; port registers 46.5 ps apart at SS (169.4 without)
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -257,5 +266,7 @@ hops). The records:
 * ``place_6.rst``: the lane match in a strip of its own above each bank pair,
   where global placement spends its time, and the three placements that failed
   or were dropped on the way.
+* ``cts_9.rst``: the port registers' clock arrivals and the clock-pin slew
+  after the tree, what spread them and how the tree stage now aligns them.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
