@@ -67,11 +67,14 @@ set before [cell_masters]
 repair_design_helper
 legalize_changed $before repair_design
 
-# Setup and hold
+# Setup
+# Hold is left to the tree stage and the ECO stage. On global-route parasitics every hold buffer is
+# routed again before the next timing update, about six seconds a move in grt-7, where 2,614 failing
+# endpoints would have taken hours. The ECO stage repairs hold on extracted parasitics.
 estimate_parasitics -global_routing
 report_grt_state "after repair_design"
 set before [cell_masters]
-repair_timing_helper
+repair_timing_helper -setup
 legalize_changed $before repair_timing
 write_guides $::env(RESULTS_DIR)/route.guide
 
@@ -79,3 +82,7 @@ write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_grt_state "after the repair"
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
