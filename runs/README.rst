@@ -213,6 +213,15 @@ until a clock tree exists. Area is the core outline and the design area
      - 0 (first route, 24 extra iterations), 3 after the incremental route
      - not run
      - wire length 1,480,129 um (first route); register clock arrivals 174.4 to 538.0 ps after the tree
+   * - grt-8
+     - 4c99243
+     - placement (place-7), tree with port-register alignment, first global route (dbbf8ad); stopped before the repair
+     - -1,091.8 (first route; -98.8 after the tree; -49.95 placed)
+     - -731,765 (first route)
+     - -21.1 (after the tree)
+     - 0 after 23 extra iterations
+     - not run
+     - wire length 1,643,094 um; 8,438 hold buffers (6.07%); port registers within 26.5 ps (SS) and 34.8 ps (FF) of their mean, estimated
    * - place-6
      - 4c99243
      - detailed placement (place-6e) and a global route of it without a tree; three other placements failed or were dropped
@@ -263,6 +272,8 @@ hops). The records:
   global route, and two trial trees (cts-7, cts-8).
 * ``grt_7.rst``: the repair at global route on the kept first route, and the
   tree's spread that stops it.
+* ``grt_8.rst``: place-7, the aligned tree, and the first global route that
+  detoured the tree's trunk around the congestion above the metadata pair.
 * ``place_6.rst``: the lane match in a strip of its own above each bank pair,
   where global placement spends its time, and the three placements that failed
   or were dropped on the way.
