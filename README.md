@@ -41,19 +41,30 @@ handshake, and the gate-level simulations from all-ones flops, where the macro
 models flagged the power-up state at the first clock edge. All misses are in
 `signoff/pending` with their figures.
 
-Since route-4, the flow has changed in four ways that have not yet been
-routed, so the figures below are route-4's (commit e28252c for its record). The
-metadata pair now sits 6 um above the core's south edge, which leaves a 10 um
-channel between it and the bank row where route-4 left its last violations.
-Run grt-6 took that floorplan through global routing (runs/grt_6.rst): -82.7 ps
-placed and -33.2 ps after the tree (route-2: -102.6 and -42.7), and a first
-global route with no overflow in 21 min and 2% less wire. The M7 to M9 straps
-are now every 10.8 um instead of 21.6, which halved the drop in a trial
-analysis of route-4's power. Sign-off reads the macros with the specification's
-4 mW alone. Placement keeps each bank pair's lane match in a strip of its own
-above the pair, on the side of the update pins (runs/place_6.rst): placed,
-every slice's request path now passes, and the worst slack is -50.0 ps on a
-key register with -347.9 ps in total (-52.0 and -1,978.7 ps before).
+Since route-4 the flow has changed in ways that have not yet been routed, so
+the routed figures below are route-4's (commit e28252c for its record). The
+metadata pair sits 6 um above the core's south edge (grt-6), the M7 to M9
+straps are every 10.8 um, and sign-off reads the macros with the
+specification's 4 mW alone. Placement keeps each bank pair's lane match in a
+strip above the pair (place-6, place-7): placed, the worst slack is -49.95 ps
+on a key register (TNS -347.9 ps). The repair at global route now keeps the
+first route and legalizes only the cells it adds or resizes (grt-7), and it
+repairs setup only. The tree stage aligns the port registers to the
+registers' mean arrival (cts-9): on grt-8's tree they lie within 26.5 ps (SS)
+and 34.8 ps (FF) of their mean on estimated parasitics, against the
+specification's 44.4 ps. In cts-9, on the placement before, no clock pin was
+over 60 ps of slew at TT.
+
+The flow still gives no database fit for detailed routing. In grt-8 the first
+global route converged, but it detoured the register tree's trunk round the
+congestion above the metadata pair (95 um of Steiner wire became about
+330 um), which spread the clock arrivals by 938 ps and left -1,091.8 ps of
+setup (runs/grt_8.rst). The next work is in this order: keep the clock nets
+out of the router's congestion detours, relieve the channel above the
+metadata pair, split the big clock gates by location (the departure's output
+gate, whose enable comes from a port, was -98.8 ps after the tree), and order
+each scan chain by clock tree so that hold repair needs far fewer than grt-8's
+8,438 buffers.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,8 +73,8 @@ key register with -347.9 ps in total (-52.0 and -1,978.7 ps before).
 | Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | route-4 |
 | Hold | no negative slack at any corner | -108.2 ps (SS), -65.3 ps (FF) | route-4 |
 | Max transition | 100 ps | 8,345 pins over at SS, worst 670.8 ps | route-4 |
-| Clock at port registers | within 44.4 ps of the mean (sign-off) | 153.5 ps at SS | route-4 |
-| Clock-pin slew | 60 ps at TT (sign-off) | 229.6 ps, 275 pins | route-4 |
+| Clock at port registers | within 44.4 ps of the mean (sign-off) | 153.5 ps at SS routed; 26.5 ps (SS) and 34.8 ps (FF) after the tree, estimated | route-4, grt-8 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 229.6 ps, 275 pins routed; 52.4 ps after the tree, estimated | route-4, cts-9 |
 | SLVT share | at most 25% of cells | 1.79% (1,594 of 89,266) | route-4 |
 | Hold buffers | under 10% of cell area | 6.86% | route-4 |
 | Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 220.75 x 139.86 um die, 45.9% at the start, 58.2% routed | route-4 |
@@ -103,12 +114,12 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   reserve there (grt-5) only overflowed, so the floorplan now leaves room at
   the mouths (grt-6); that floorplan has not reached detailed routing.
 - The stock repair at global route ends with an incremental route that did
-  not end in two hours, and the flow's own hook, which routes the whole design
-  again, undoes the repair: grt-6's second route converged, but on its wires
-  setup fell from -47.3 ps back to -378.3 ps, with 1 ns of slew at leaf buffers
-  of the tree. The repair at global route has to keep the repaired nets'
-  routes; until it does, the flow's global-route stage gives no good start for
-  detailed routing.
+  not end in two hours (route-3), and routing the whole design again after
+  the repair undid it (grt-6). The flow's hook now keeps the first route and
+  routes only the repaired cells' nets again; after repair_design that took
+  minutes (grt-7), but no run has yet reached the end of the hook. Hold repair
+  on global-route parasitics moved at six seconds a move, so hold is repaired
+  after the tree and in the ECO stage only.
 - The hand-off views (GDS, abstract LEF, netlist, a timing view at each
   corner, SPEF and both modes' SDC) were written from route-4 by the commands
   of `make handoff`, called directly; the target itself has not run. The ECO
@@ -121,15 +132,17 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   predates this and counted 10.2 mW a macro (8.56% of drop); the power and IR
   checks run again with the copies gave 4.54%, still over 3%.
 - Sign-off holds every register on a port path within 44.4 ps of the mean
-  clock arrival. The update's byte-pick registers in all 16 slices are port
-  registers, spread over the whole core, and the tree does not yet balance
-  them as one group (153.5 ps at SS). Several clock gates drive registers all
-  over the core (the update's gate 155 registers in every slice, with 118 um
-  of average sink wire), and the tree builder's `-balance_levels` is obsolete
-  in this OpenROAD (cts-7).
+  clock arrival. The tree builder gives each clock gate a deep tree of its
+  own, and several gates clock registers all over the core (each beat entry
+  of the arrival buffer 552 registers), so the tree stage aligns the port
+  registers afterwards (`flow/scripts/port_skew.tcl`). That costs setup at
+  the big gates' enables. Whether the alignment survives routing has not been
+  seen, since no aligned tree has been routed.
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
-  and M3, and needs 18 extra iterations and 30 minutes for it; the overflow
-  sits over the key crossbar and around the metadata column.
+  and M3. It needed 23 extra iterations and 60 minutes in grt-8 (17 and 21
+  minutes in grt-6, before the denser M7 straps, the lane-match strips and
+  grt-8's hold buffers), with the overflow above the metadata pair and over
+  the key crossbar.
 - `phv_bank_slice` and `phv_meta_slice` repeat their lane-merge instance and
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
