@@ -29,9 +29,9 @@ bench: $(MACRO_VIEWS)
 ci:
 	$(MAKE) -j2 bench ci-flow
 
+# The floorplan check and the early sign-off only read the placed database, so they run side by side.
 ci-flow: place
-	$(MAKE) check-placed
-	$(MAKE) early
+	$(MAKE) -j2 --output-sync=target check-placed early
 
 early: $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff-early

@@ -10,10 +10,14 @@ FLOW_DONT_USE = $(shell sed -n 's/^FLOW_DONT_USE *= *//p' $(FLOW_ROOT)/flow/synt
 # The platform appends the fillers of every other Vt to FILL_CELLS, so that list goes on the command line too.
 FLOW_FILL_CELLS = $(shell sed -n 's/^FLOW_FILL_CELLS *= *//p' $(FLOW_ROOT)/flow/route.mk)
 FLOW_TOP_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(FLOW_ROOT)/flow/config.mk)
-ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FLOW_FILL_CELLS)'
+RTL_FILES := $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))"))
 
-RTL_FILES = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))"))
+# The source list goes on the command line as well. In flow/config.mk it is an exported variable
+# that runs Python each time it is expanded, and make 4.4 expands every exported variable for each
+# $(shell) and recipe line, which cost about 10 s of Python in every call into the flow (run ci-1).
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' FILL_CELLS='$(FLOW_FILL_CELLS)' \
+  VERILOG_FILES='$(RTL_FILES)'
 
 .PHONY: synth floorplan place check-placed cts route final
 
@@ -84,8 +88,13 @@ $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.o
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.md5
 	$(ORFS_WITHOUT_METRICS) do-2_4_floorplan_pdn do-2_floorplan
 
+# Every pin is placed by pins.tcl in the floorplan, so the stock steps before global placement
+# (placement without pins, then pin placement) only load and write the floorplan again, 45 s for
+# an identical database. It is copied instead. The floorplan check fails on a pin off its edge.
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/global_place.md5
-	$(ORFS_WITHOUT_METRICS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS_WITHOUT_METRICS) do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(STAMPS)/place.md5
 	$(ORFS_WITHOUT_METRICS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
