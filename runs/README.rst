@@ -231,6 +231,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - hold buffers 7.25% of cell area; port registers 46.5 ps apart at SS (169.4 without)
+   * - ci-1
+     - 4c99243
+     - CI through detailed placement, floorplan check and early sign-off, timed before and after the make changes
+     - -49.95 (placed database unchanged)
+     - -348
+     - not read
+     - not run
+     - not run
+     - 15,904 um2 (54%); CI 1,993 s before, 1,783 s after
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -268,5 +277,8 @@ hops). The records:
   or were dropped on the way.
 * ``cts_9.rst``: the port registers' clock arrivals and the clock-pin slew
   after the tree, what spread them and how the tree stage now aligns them.
+* ``ci_1.rst``: where the CI run spends its time, the make changes that
+  shortened it, and why global placement's first timing-driven repair keeps it
+  near 30 minutes.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

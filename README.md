@@ -134,14 +134,13 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
   carry a mask.
-- CI took 38 to 43 minutes in its last runs, over the 20 minutes aimed at.
-  The placement stages no longer write the stock metrics and global
-  placement stops its routability rounds at an estimate of 1.30. From the
-  stage times of run place-6 that should save about 8 minutes, but `.ci/run`
-  has not been timed since. Most of what is left is global placement's first
-  timing-driven pass (about 10 minutes, one repair of the whole unbuffered
-  netlist), and without timing-driven placement the key crossbar missed by
-  298 ps.
+- CI takes about 30 minutes (1,783 s in run ci-1, runs/ci_1.rst), over the
+  20 minutes aimed at, and its critical path is the flow. Global placement
+  takes 16.5 minutes of it, and its two timing-driven passes 13.7. Their
+  first repair slows to about a second a net on the departure mux and key
+  crossbar cells, whose selects drive 544 to 641 pins once the synthesized
+  buffers are removed, because each resize times that whole select again.
+  Without timing-driven placement the key crossbar missed by 298 ps.
 - The placement of run place-6 routes globally without overflow, but after 13
   extra iterations against 9. Its extra overflow sat in the channel between
   the bank row and the metadata pair, which holds 12% more cells now that the
