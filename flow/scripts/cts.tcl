@@ -23,3 +23,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 822 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock net for the tree."
+
+# Clock gates by location
+source [file join [file dirname [info script]] gate_split.tcl]
