@@ -192,11 +192,15 @@ foreach gate $gates {
 }
 utl::info FLW 838 "Split $split of [llength $gates] clock gates by location, with $copies copies."
 
-# Enable nets
-# An enable that reached one gate now reaches every copy of it, up to 200 um apart, so its nets are
-# buffered for slew and capacitance before the tree is built.
+# Enable and test enable nets
+# A net that reached one gate now reaches every copy of it, up to 200 um apart, so these nets are
+# buffered for slew and capacitance before the tree is built. repair_design passes over a net that
+# case analysis holds constant, which left the test enables at up to 800 ps of slew (cts-10a), so
+# the case analysis on test_mode is lifted for the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 
 # Copies and enable buffers legalized
 set_placement_padding -global \
