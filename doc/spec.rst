@@ -675,6 +675,22 @@ arrival and departure beat buffers, the slices' read registers, the key
 register and the pass-through data stages. ``test_mode`` drives the
 test-enable pin of every gate, so the gates are transparent in test.
 
+Synthesis gives every enable one gate, and several of them clock registers
+spread over the whole core (a departure beat entry has 546 registers between
+x = 32 and 215 um). The tree builder gave such a gate a tree three or four
+buffers deep, so the gate's clock arrived up to 230 ps ahead of its registers
+and its enable lost that time. Before the tree is built, every gate whose
+registers do not fit in one cluster is copied, one copy for each cluster, with
+the same clock, enable and test-enable nets. A cluster holds at most 80
+registers within a 50 um square, which is four of the tree's leaf clusters (20
+registers within 50 um). An ICGx1 gains about 7 ps of slew per fF at SS, so it
+drives only the root buffer beside it, and that BUFx12 reaches four leaf
+buffers in such a square with about 22 fF, or 32 ps of slew. Each copy is
+placed at the register nearest the middle of its cluster and joins the
+placement region of its registers where they have one. Every gated tree is
+then two buffers deep, and a gate's clock arrives 22 to 116 ps ahead of its
+registers (run cts-10).
+
 The port budgets count from the registers' mean clock arrival, so every
 register with a path from an input or to an output is clocked within 5% of the
 period (44.4 ps) of the mean of those registers, at every corner, and no clock

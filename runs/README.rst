@@ -231,6 +231,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - hold buffers 7.25% of cell area; port registers 46.5 ps apart at SS (169.4 without)
+   * - cts-10
+     - 4c99243
+     - clock tree with the clock gates split by location (7ad7f65), on main's current placement
+     - -122.7 (after the tree's repair; -98.8 in main's tree stage on the same placement)
+     - -1,204 (-607)
+     - -7.5 (-21.1)
+     - not run
+     - not run
+     - 16,813 um2; hold buffers 3.17% of cell area (6.07%); port registers 49.5 ps apart at SS
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -268,5 +277,8 @@ hops). The records:
   or were dropped on the way.
 * ``cts_9.rst``: the port registers' clock arrivals and the clock-pin slew
   after the tree, what spread them and how the tree stage now aligns them.
+* ``cts_10.rst``: the clock gates split by location before the tree, what that
+  did to the gated trees, the hold repair and the gates' enables, and the
+  departure output gate's enable, which got worse.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
