@@ -249,6 +249,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - 15,904 um2 (54%); CI 1,993 s before, 1,783 s after
+   * - cts-10
+     - 4c99243
+     - clock tree with the clock gates split by location (7ad7f65), on main's current placement
+     - -122.7 (after the tree's repair; -98.8 in main's tree stage on the same placement)
+     - -1,204 (-607)
+     - -7.5 (-21.1)
+     - not run
+     - not run
+     - 16,813 um2; hold buffers 3.17% of cell area (6.07%); port registers 49.5 ps apart at SS
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -291,5 +300,8 @@ hops). The records:
 * ``ci_1.rst``: where the CI run spends its time, the make changes that
   shortened it, and why global placement's first timing-driven repair keeps it
   near 30 minutes.
+* ``cts_10.rst``: the clock gates split by location before the tree, what that
+  did to the gated trees, the hold repair and the gates' enables, and the
+  departure output gate's enable, which got worse.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
