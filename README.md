@@ -53,7 +53,12 @@ repairs setup only. The tree stage aligns the port registers to the
 registers' mean arrival (cts-9): on grt-8's tree they lie within 26.5 ps (SS)
 and 34.8 ps (FF) of their mean on estimated parasitics, against the
 specification's 44.4 ps. In cts-9, on the placement before, no clock pin was
-over 60 ps of slew at TT.
+over 60 ps of slew at TT. Before the tree, clock gates whose registers spread
+wide are now split by location (cts-10, not yet in a routed run): every gated
+tree is two buffers deep, and hold repair needs 4,276 buffers (3.17% of the
+cell area) instead of 8,438, but setup after the tree is -122.7 ps against
+-98.8 ps at the copies of the departure's output gate, whose 544 registers
+span x = 37 to 217 um while its enable comes from the east edge.
 
 The flow still gives no database fit for detailed routing. In grt-8 the first
 global route converged, but it detoured the register tree's trunk round the
@@ -61,10 +66,9 @@ congestion above the metadata pair (95 um of Steiner wire became about
 330 um), which spread the clock arrivals by 938 ps and left -1,091.8 ps of
 setup (runs/grt_8.rst). The next work is in this order: keep the clock nets
 out of the router's congestion detours, relieve the channel above the
-metadata pair, split the big clock gates by location (the departure's output
-gate, whose enable comes from a port, was -98.8 ps after the tree), and order
-each scan chain by clock tree so that hold repair needs far fewer than grt-8's
-8,438 buffers.
+metadata pair, hold the departure's output register near the east edge, and
+order each scan chain by clock tree so that hold repair needs fewer buffers
+still.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
