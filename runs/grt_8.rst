@@ -83,6 +83,13 @@ the key crossbar. The router's rip-up and reroute took the clock nets around
 them like any other net. Long data nets detoured the same way (``arrival/net52243``, 74 fF
 behind a BUFx5, 362 ps).
 
+The same first route from the same tree, run again with
+``-critical_nets_percentage 10`` and placement parasitics loaded for the
+router's net slacks (a trial outside the flow's scripts), gave the identical
+result: 23 extra iterations, 1,643,094 um, and 59.99 fF of wire on
+``clknet_0_clk_regs``. Giving timing-critical nets priority does not reach
+the clock nets.
+
 Findings
 ========
 
