@@ -222,6 +222,15 @@ until a clock tree exists. Area is the core outline and the design area
      - 0 after 23 extra iterations
      - not run
      - wire length 1,643,094 um; 8,438 hold buffers (6.07%); port registers within 26.5 ps (SS) and 34.8 ps (FF) of their mean, estimated
+   * - grt-10B
+     - 4c99243
+     - first global route of cts-10's tree with the clock nets on M6-M7 (trial hook), no repair
+     - -988.7 (first route)
+     - -502,255
+     - -484.6
+     - 0 after 20 extra iterations, 28 min
+     - not run
+     - wire length 1,527,800 um; trunk net 45.3 fF of wire (grt-8: 60.0)
    * - place-6
      - 4c99243
      - detailed placement (place-6e) and a global route of it without a tree; three other placements failed or were dropped
@@ -292,6 +301,8 @@ hops). The records:
   tree's spread that stops it.
 * ``grt_8.rst``: place-7, the aligned tree, and the first global route that
   detoured the tree's trunk around the congestion above the metadata pair.
+* ``grt_10.rst``: first global routes with the clock nets on M6 and M7, and
+  the tree's trunk still detoured where it crosses the bank row.
 * ``place_6.rst``: the lane match in a strip of its own above each bank pair,
   where global placement spends its time, and the three placements that failed
   or were dropped on the way.
