@@ -64,9 +64,10 @@ The flow still gives no database fit for detailed routing. In grt-8 the first
 global route converged, but it detoured the register tree's trunk round the
 congestion above the metadata pair (95 um of Steiner wire became about
 330 um), which spread the clock arrivals by 938 ps and left -1,091.8 ps of
-setup (runs/grt_8.rst). The next work is in this order: keep the clock nets
-out of the router's congestion detours, relieve the channel above the
-metadata pair, hold the departure's output register near the east edge, and
+setup (runs/grt_8.rst). The next work is in this order: plan where the tree
+crosses the bank row, over which only M5 and M7 run vertically (a first route
+with the clock nets held to M6 and M7 still detoured the trunk, grt-10),
+relieve the channel above the metadata pair, hold the departure's output register near the east edge, and
 order each scan chain by clock tree so that hold repair needs fewer buffers
 still.
 
