@@ -7,6 +7,7 @@
 # again. Route-3's stock repair stalled in that last incremental route because legalization had moved
 # every cell (0.3 um on average), so cells that the repair left alone are locked while it runs.
 set block [ord::get_db_block]
+set ::flow_scripts [file dirname [info script]]
 set ::grt_repair_start [clock seconds]
 
 proc report_grt_state {label} {
@@ -51,6 +52,18 @@ proc legalize_changed {before step} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_after_$step.rpt
 }
 
+# Parasitics of the full route, with the clock nets' from their route alone (route.tcl)
+proc route_parasitics {} {
+  set results $::env(RESULTS_DIR)
+  estimate_parasitics -global_routing -spef_file $results/grt.spef
+  foreach clock_spef [glob $results/clock_*.spef] {
+    set corner [string range [file rootname [file tail $clock_spef]] 6 end]
+    exec python3 [file join $::flow_scripts merge_nets.py] spef $results/grt_$corner.spef $clock_spef \
+      $results/grt_clock_$corner.spef >@ stdout
+    read_spef -corner $corner $results/grt_clock_$corner.spef
+  }
+}
+
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -59,7 +72,7 @@ proc cell_masters {} {
   return $masters
 }
 
-estimate_parasitics -global_routing
+route_parasitics
 report_grt_state "before the repair"
 
 # Slew and load
@@ -71,18 +84,26 @@ legalize_changed $before repair_design
 # Hold is left to the tree stage and the ECO stage. On global-route parasitics every hold buffer is
 # routed again before the next timing update, about six seconds a move in grt-7, where 2,614 failing
 # endpoints would have taken hours. The ECO stage repairs hold on extracted parasitics.
-estimate_parasitics -global_routing
+route_parasitics
 report_grt_state "after repair_design"
 set before [cell_masters]
 repair_timing_helper -setup
 legalize_changed $before repair_timing
-write_guides $::env(RESULTS_DIR)/route.guide
 
 # Checks on the kept routes
-estimate_parasitics -global_routing
+route_parasitics
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_grt_state "after the repair"
 report_clock_skew -setup
 report_clock_skew -hold
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
+
+# Clock guides
+# The detailed router follows the clock nets' own route. Guides read from a file give no parasitics
+# for later estimates, so this comes after the last one.
+set results $::env(RESULTS_DIR)
+write_guides $results/route_full.guide
+exec python3 [file join $::flow_scripts merge_nets.py] guide $results/route_full.guide $results/clock.guide \
+  $results/route.guide >@ stdout
+read_guides $results/route.guide

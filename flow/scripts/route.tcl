@@ -26,3 +26,15 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# Clock nets alone
+# In a full route the clock nets take their share of the congestion over the bank row and above the
+# metadata pair, and the router detoured the tree's top nets round it: grt-8 stretched the trunk from
+# about 95 um of Steiner wire to about 330 um (938 ps of skew), and grt-10 did the same with the clock
+# held to M6 and M7. The router cannot keep a net's route through its rip-up rounds, so the clock nets
+# are routed alone in a process of their own. global_route_repair.tcl times the full route with
+# the clock nets' parasitics from that route and hands their guides to the detailed router.
+if {![info exists ::clock_nets_alone]} {
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] clock_route.tcl] >@ stdout 2>@ stderr
+}
