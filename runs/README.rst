@@ -267,6 +267,24 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - 16,813 um2; hold buffers 3.17% of cell area (6.07%); port registers 49.5 ps apart at SS
+   * - cts-11
+     - 4c99243
+     - clock tree with a trunk of our own across the bank row (trial, dropped)
+     - -143.8 (after the tree's repair)
+     - -2,003
+     - not read
+     - not run
+     - not run
+     - 111 delay buffers (33), mean register arrival 534.5 ps (378.0); hold buffers 6,921 (4,276)
+   * - grt-11
+     - 4c99243
+     - global route of cts-10's tree with the clock nets routed alone first, repair at global route (6ce1535)
+     - -240.6 after repair (-555.4 first route, -139.1 during setup repair)
+     - -35,380 (-109,876)
+     - -7.9
+     - 0 after 18 extra iterations, 23 min
+     - not run
+     - wire length 1,511,756 um; setup skew 225.1 ps (grt-10B: 728.8)
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -314,5 +332,9 @@ hops). The records:
 * ``cts_10.rst``: the clock gates split by location before the tree, what that
   did to the gated trees, the hold repair and the gates' enables, and the
   departure output gate's enable, which got worse.
+* ``cts_11.rst``: a clock trunk of our own across the bank row, and why it
+  was dropped.
+* ``grt_11.rst``: the clock nets routed alone first, the trials that led
+  there, and what the repair at global route then left.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
