@@ -46,6 +46,10 @@ every other respect, four threads.
      - 4,276
      - 6,921
 
+Its first global route (four threads, main's route settings, no repair)
+ended with 32 gcells of overflow after 30 extra iterations (1,663,234 um) and
+stopped (GRT-0116), against none after 18 for cts-10's tree in grt-11.
+
 The tree builder balanced the two halves by adding delay buffers to every
 branch that did not pass through the trunk, 156 ps more insertion in all, and
 skew at the flops still rose. The trunk buffers sit in the channel above the
