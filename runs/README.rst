@@ -267,7 +267,7 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - 16,813 um2; hold buffers 3.17% of cell area (6.07%); port registers 49.5 ps apart at SS
-   * - cts-11
+   * - trunk-1
      - 4c99243
      - clock tree with a trunk of our own across the bank row (trial, dropped)
      - -143.8 (after the tree's repair)
@@ -332,7 +332,7 @@ hops). The records:
 * ``cts_10.rst``: the clock gates split by location before the tree, what that
   did to the gated trees, the hold repair and the gates' enables, and the
   departure output gate's enable, which got worse.
-* ``cts_11.rst``: a clock trunk of our own across the bank row, and why it
+* ``trunk_1.rst``: a clock trunk of our own across the bank row, and why it
   was dropped.
 * ``grt_11.rst``: the clock nets routed alone first, the trials that led
   there, and what the repair at global route then left.

@@ -1,6 +1,6 @@
-=====================================================
-Cts-11: a clock trunk across the bank row (dropped)
-=====================================================
+===================================================
+Trunk-1: a clock trunk across the bank row (dropped)
+===================================================
 
 The tree builder's H-tree puts its branch points at the middle of the sinks,
 which lies inside the bank row, and legalizes each buffer to one edge of the
@@ -15,7 +15,7 @@ Six clock nets and the port's net cross the row (one of them,
 ``clknet_2_0_0_clk_regs``, with nine of its eleven loads on the far side), and
 these are the nets that the global router detoured in grt-8 and grt-10.
 
-Cts-11 tried a trunk of our own: before the tree, the sinks of ``clk`` north of
+Trunk-1 tried a trunk of our own: before the tree, the sinks of ``clk`` north of
 the row's middle (304 of 1,239 gate and register clock pins) were moved to a
 pair of BUFx12 that crosses the row once, in the channel between banks 11 and
 4 above the clock port (x = 110.4 um), so that the tree builder would build
@@ -29,7 +29,7 @@ every other respect, four threads.
 
    * - After the tree stage (placement parasitics, SS)
      - cts-10
-     - cts-11
+     - trunk-1
    * - delay buffers added by the tree builder
      - 33
      - 111
