@@ -3,9 +3,10 @@
 # Timing-driven global placement does not tie a slice's logic to its macro, and one run
 # spread pair 2's slice over the whole core (runs/place_3.rst). Each pair k (banks k and
 # k + 8) gets one region: its column of the bank row, split at the middle of the channels
-# to its neighbours and out to the core edge at the two ends of the row, a band of
-# region_band um above the row, and a band of region_below um under it. The metadata pair
-# gets the column under its macros' top edge. Regions must not reach
+# to its neighbours, out to the core edge at the west end of the row and to the departure
+# output band at the east end, a band of region_band um above the row, and a band of
+# region_below um under it. The metadata pair gets the column under its macros' top edge.
+# Regions must not reach
 # over another group's macro, because global placement sees a macro only in its own
 # group: the first version, with 9 um below the row, put pair 4's cells over a metadata
 # macro and the detailed placer could not place them. Sourced as PRE_GLOBAL_PLACE_TCL.
@@ -128,12 +129,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Lane match: every cell of the slice whose output reaches a byte pick through logic alone
-proc request_cone {flops prefix} {
+# Cells under prefix whose output reaches the given pin of the given cells through logic alone
+proc input_cone {cells pin prefix} {
   set cone [dict create]
   set pending {}
-  foreach flop $flops {
-    lappend pending [$flop findITerm D]
+  foreach cell $cells {
+    lappend pending [$cell findITerm $pin]
   }
   while {[llength $pending] > 0} {
     set net [[lindex $pending end] getNet]
@@ -155,9 +156,10 @@ proc request_cone {flops prefix} {
       }
     }
   }
-  return [concat $flops [dict keys $cone]]
+  return [concat $cells [dict keys $cone]]
 }
 
+# Lane match: every cell of the slice whose output reaches a byte pick through logic alone
 set picks [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(bank_slice\\?\[\d+\\?\]\.slice/)merge\.(pick|taken)} [$inst getName] -> prefix] &&
@@ -172,11 +174,86 @@ set requests [dict create]
 set request_cells [dict create]
 dict for {prefix flops} $picks {
   regexp {\[(\d+)\\?\]} $prefix -> bank
-  foreach inst [request_cone $flops $prefix] {
+  foreach inst [input_cone $flops D $prefix] {
     dict lappend requests pair[expr {$bank % 8}] $inst
     dict set request_cells $inst 1
   }
 }
+
+# Departure output register
+# The flops that drive the hdr_out ports stay in a band along the east edge beside their pins,
+# with their output inverters, their clock gate and the logic in front of the gate's enable.
+# Left free, a fifth of the flops sat west of x = 180 um, pulled by the beat entries, and the
+# enable decode sat with the departure control at x = 80 um. Once the gate was split by location,
+# the enable from hdr_out_ready crossed the core and came back to the copies at the east edge
+# (run cts-10). The band spans the pins and is sized for half density, and pair 7's column and
+# strip end at its west edge.
+set pin_bottom [$core yMax]
+set pin_top [$core yMin]
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {![string match hdr_out_* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
+  set pin_top [expr {max($pin_top, [$box yMax])}]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string first departure/ [$driver getName]] != 0} {
+      utl::error FLW 839 "Port [$bterm getName] is not driven from the departure unit."
+    }
+    lappend outputs $driver
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      utl::error FLW 839 "Port [$bterm getName] is driven through [$driver getName], which is no buffer or inverter."
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+set output_gates [dict create]
+foreach inst $outputs {
+  if {[[$inst getMaster] isSequential]} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set output_gates [$iterm getInst] 1
+      }
+    }
+  }
+}
+
+set output_cells [concat $outputs [input_cone [dict keys $output_gates] ENA departure/]]
+
+set area 0.0
+foreach inst $output_cells {
+  set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+}
+set output_left [expr {[$core xMax] - round(2.0 * $area / ($pin_top - $pin_bottom))}]
+set group [create_region_group departure_output [list [list $output_left $pin_bottom [$core xMax] $pin_top]]]
+foreach inst $output_cells {
+  $group addInst $inst
+}
+utl::info FLW 840 [format "Region departure_output: %d cells behind %d clock gates, x %.2f to %.2f um, y %.2f to %.2f um." \
+  [llength $output_cells] [dict size $output_gates] [expr {double($output_left) / $dbu}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double($pin_bottom) / $dbu}] [expr {double($pin_top) / $dbu}]]
 
 for {set k 0} {$k < 8} {incr k} {
   lassign [lindex $columns $k] left right
@@ -186,7 +263,7 @@ for {set k 0} {$k < 8} {incr k} {
     set x_min [expr {([lindex $columns [expr {$k - 1}] 1] + $left) / 2}]
   }
   if {$k == 7} {
-    set x_max [$core xMax]
+    set x_max $output_left
   } else {
     set x_max [expr {($right + [lindex $columns [expr {$k + 1}] 0]) / 2}]
   }
