@@ -182,15 +182,19 @@ dict for {prefix flops} $picks {
 
 # Departure output register
 # The flops that drive the hdr_out ports stay in a band along the east edge beside their pins,
-# with their output inverters, their clock gate and the logic in front of the gate's enable.
-# Left free, a fifth of the flops sat west of x = 180 um, pulled by the beat entries, and the
-# enable decode sat with the departure control at x = 80 um. Once the gate was split by location,
-# the enable from hdr_out_ready crossed the core and came back to the copies at the east edge
-# (run cts-10). The band spans the pins and is sized for half density, and pair 7's column and
-# strip end at its west edge.
+# with their output inverters, their clock gate and the gates between hdr_out_ready and the
+# gate's enable. Left free, a fifth of the flops sat west of x = 180 um, pulled by the beat
+# entries, and the enable decode sat with the departure control at x = 80 um. Once the gate was
+# split by location, the enable from hdr_out_ready crossed the core and came back to the copies
+# at the east edge (run cts-10). The band spans the pins and is sized for half density, and
+# pair 7's column and strip end at its west edge.
+# The rest of the enable's logic stays free. With all of it in the band, the departure control
+# followed it to the east edge, and the departure request, which runs from the queue at the
+# south-west corner through the issue logic, missed by 138 ps (run place-8a).
 set pin_bottom [$core yMax]
 set pin_top [$core yMin]
 set outputs {}
+set ready_nets {}
 foreach bterm [$block getBTerms] {
   if {![string match hdr_out_* [$bterm getName]]} {
     continue
@@ -199,6 +203,7 @@ foreach bterm [$block getBTerms] {
   set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
   set pin_top [expr {max($pin_top, [$box yMax])}]
   if {[$bterm getIoType] ne "OUTPUT"} {
+    lappend ready_nets [$bterm getNet]
     continue
   }
   set net [$bterm getNet]
@@ -240,7 +245,29 @@ foreach inst $outputs {
   }
 }
 
-set output_cells [concat $outputs [input_cone [dict keys $output_gates] ENA departure/]]
+set ready_cone [dict create]
+while {[llength $ready_nets] > 0} {
+  set net [lindex $ready_nets end]
+  set ready_nets [lrange $ready_nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $ready_cone $inst] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    dict set ready_cone $inst 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend ready_nets [$output getNet]
+      }
+    }
+  }
+}
+set output_cells $outputs
+foreach inst [input_cone [dict keys $output_gates] ENA departure/] {
+  if {[dict exists $output_gates $inst] || [dict exists $ready_cone $inst]} {
+    lappend output_cells $inst
+  }
+}
 
 set area 0.0
 foreach inst $output_cells {
