@@ -267,6 +267,24 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - 16,813 um2; hold buffers 3.17% of cell area (6.07%); port registers 49.5 ps apart at SS
+   * - place-8
+     - 4c99243
+     - placement with the departure output register in a band at the east edge, two versions (04bea0e, 0dc5b26)
+     - -204.5 (place-8b; -137.7 place-8a; departure request loop)
+     - -8,857 (place-8b; -6,326 place-8a)
+     - not read
+     - not run
+     - not run
+     - output flops at x = 214.4 to 217.0 um (37.0 to 217.0 in place-7)
+   * - cts-11, cts-12
+     - 4c99243
+     - clock tree of place-8a and place-8b, flow unchanged
+     - -17.4 (cts-12, key register; -20.1 cts-11); output gate's enable +0.7 (-122.7 in cts-10)
+     - -80.5 (cts-12; -193.6 cts-11)
+     - -12.6 (cts-12; -21.0 cts-11)
+     - not run
+     - not run
+     - 16,994 um2 (cts-12); hold buffers 4.55% of cell area (4.26% cts-11); port registers 36.4 ps apart at SS
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -314,5 +332,8 @@ hops). The records:
 * ``cts_10.rst``: the clock gates split by location before the tree, what that
   did to the gated trees, the hold repair and the gates' enables, and the
   departure output gate's enable, which got worse.
+* ``place_8.rst``: the departure output register held in a band at the east
+  edge, what it did to the output gate's enable after the tree, and the
+  departure request loop that followed it east before the tree's repair.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
