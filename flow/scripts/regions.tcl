@@ -181,16 +181,13 @@ dict for {prefix flops} $picks {
 }
 
 # Departure output register
-# The flops that drive the hdr_out ports stay in a band along the east edge beside their pins,
-# with their output inverters, their clock gate and the gates between hdr_out_ready and the
-# gate's enable. Left free, a fifth of the flops sat west of x = 180 um, pulled by the beat
-# entries, and the enable decode sat with the departure control at x = 80 um. Once the gate was
-# split by location, the enable from hdr_out_ready crossed the core and came back to the copies
-# at the east edge (run cts-10). The band spans the pins and is sized for half density, and
-# pair 7's column and strip end at its west edge.
-# The rest of the enable's logic stays free. With all of it in the band, the departure control
-# followed it to the east edge, and the departure request, which runs from the queue at the
-# south-west corner through the issue logic, missed by 138 ps (run place-8a).
+# The flops behind the hdr_out ports stay in a band along the east edge beside their pins, with
+# their inverters, their clock gate and the gates between hdr_out_ready and the gate's enable.
+# Left free, the enable decode sat with the departure control at x = 80 um, and the enable from
+# hdr_out_ready crossed the core and came back to the gate's copies at the east edge (run cts-10).
+# The band spans the pins and is sized for half density, and pair 7's column and strip end at
+# its west edge. The departure control follows the band east, so the departure request loop
+# misses by about 200 ps after placement and is met only by the tree stage's repair (run place-8).
 set pin_bottom [$core yMax]
 set pin_top [$core yMin]
 set outputs {}
