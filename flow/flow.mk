@@ -56,12 +56,11 @@ $(STAMPS)/pdn.md5: $(FLOW_HOOKS)/pdn.tcl
 $(STAMPS)/global_place.md5: $(FLOW_ROOT)/flow/place.mk $(FLOW_HOOKS)/regions.tcl
 $(STAMPS)/place.md5: $(FLOW_ROOT)/flow/place.mk $(FLOW_HOOKS)/scan_stitch.tcl
 $(STAMPS)/cts.md5: $(FLOW_ROOT)/flow/cts.mk $(FLOW_HOOKS)/cts.tcl $(FLOW_HOOKS)/gate_split.tcl $(FLOW_HOOKS)/post_cts.tcl \
-    $(FLOW_HOOKS)/port_skew.tcl $(FLOW_HOOKS)/hold_cells.tcl $(FLOW_HOOKS)/region_groups.tcl
+    $(FLOW_HOOKS)/port_skew.tcl $(FLOW_HOOKS)/hold_cells.tcl
 $(STAMPS)/global_route.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/global_route_repair.tcl \
-    $(FLOW_HOOKS)/clock_route.tcl $(FLOW_HOOKS)/merge_nets.py $(FLOW_HOOKS)/region_groups.tcl
+    $(FLOW_HOOKS)/clock_route.tcl $(FLOW_HOOKS)/merge_nets.py
 $(STAMPS)/detailed_route.md5: $(FLOW_ROOT)/flow/route.mk
-$(STAMPS)/eco.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/hold_cells.tcl \
-    $(FLOW_HOOKS)/region_groups.tcl
+$(STAMPS)/eco.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/hold_cells.tcl
 $(STAMPS)/final.md5: $(FLOW_ROOT)/flow/final.mk $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
 
 # Stock metrics

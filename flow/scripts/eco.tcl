@@ -3,7 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] hold_cells.tcl]
-source [file join [file dirname [info script]] region_groups.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -55,7 +54,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 861 "[llength $changed] cells added or resized."
-join_region_groups
+# Databases from before the tree stage dropped the placement regions still carry them
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {

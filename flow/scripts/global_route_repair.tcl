@@ -8,7 +8,6 @@
 # every cell (0.3 um on average), so cells that the repair left alone are locked while it runs.
 set block [ord::get_db_block]
 set ::flow_scripts [file dirname [info script]]
-source [file join $::flow_scripts region_groups.tcl]
 set ::grt_repair_start [clock seconds]
 
 proc report_grt_state {label} {
@@ -34,7 +33,6 @@ proc legalize_changed {before step} {
   }
   utl::info FLW 871 "$step: $changed cells added or resized."
   global_route -start_incremental
-  join_region_groups
   # A new cell with no free site near it among the locked ones fails legalization (DPL-0036), and
   # then every cell may move.
   if {[catch {detailed_placement} error]} {

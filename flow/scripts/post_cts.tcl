@@ -173,7 +173,6 @@ foreach inst $srams {
 }
 
 source [file join [file dirname [info script]] hold_cells.tcl]
-source [file join [file dirname [info script]] region_groups.tcl]
 
 # Repair at both corners
 # Hold repair may use the RVT delay cells, which the platform keeps out of every other step. One of
@@ -187,13 +186,11 @@ repair_hold_with_delay_cells
 # here, so that the electrical and setup repairs see where they stand. The first tree also left 1,765
 # pins over the 100 ps limit at SS after hold repair (cts-1), on delay-cell chains and on flops that
 # drive them.
-join_region_groups
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
 
-join_region_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
