@@ -285,6 +285,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - 16,994 um2 (cts-12); hold buffers 4.55% of cell area (4.26% cts-11); port registers 36.4 ps apart at SS
+   * - grt-12
+     - 4c99243
+     - place-8b, tree stage without the placement regions, clock nets routed alone, repair at global route (efb236f)
+     - -120.1 after repair (-315.4 first route; -1.4 after the tree)
+     - -4,124 (-32,122; -3.5 after the tree)
+     - -23.8 (-12.7 after the tree)
+     - 0 after 16 extra iterations, 14 min
+     - not run
+     - wire length 1,425,083 um; setup skew 220.5 ps
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -335,5 +344,8 @@ hops). The records:
 * ``place_8.rst``: the departure output register held in a band at the east
   edge, what it did to the output gate's enable after the tree, and the
   departure request loop that followed it east before the tree's repair.
+* ``grt_12.rst``: the departure band, the tree stage without placement
+  regions and the clock nets routed alone, together through the repaired
+  global route.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
