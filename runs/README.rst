@@ -285,6 +285,33 @@ until a clock tree exists. Area is the core outline and the design area
      - 0 after 18 extra iterations, 23 min
      - not run
      - wire length 1,511,756 um; setup skew 225.1 ps (grt-10B: 728.8)
+   * - place-8
+     - 4c99243
+     - placement with the departure output register in a band at the east edge, two versions (04bea0e, 0dc5b26)
+     - -204.5 (place-8b; -137.7 place-8a; departure request loop)
+     - -8,857 (place-8b; -6,326 place-8a)
+     - not read
+     - not run
+     - not run
+     - output flops at x = 214.4 to 217.0 um (37.0 to 217.0 in place-7)
+   * - cts-11, cts-12
+     - 4c99243
+     - clock tree of place-8a and place-8b, flow unchanged
+     - -17.4 (cts-12, key register; -20.1 cts-11); output gate's enable +0.7 (-122.7 in cts-10)
+     - -80.5 (cts-12; -193.6 cts-11)
+     - -12.6 (cts-12; -21.0 cts-11)
+     - not run
+     - not run
+     - 16,994 um2 (cts-12); hold buffers 4.55% of cell area (4.26% cts-11); port registers 36.4 ps apart at SS
+   * - grt-12
+     - 4c99243
+     - place-8b, tree stage without the placement regions, clock nets routed alone, repair at global route (efb236f)
+     - -120.1 after repair (-315.4 first route; -1.4 after the tree)
+     - -4,124 (-32,122; -3.5 after the tree)
+     - -23.8 (-12.7 after the tree)
+     - 0 after 16 extra iterations, 14 min
+     - not run
+     - wire length 1,425,083 um; setup skew 220.5 ps
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -336,5 +363,11 @@ hops). The records:
   was dropped.
 * ``grt_11.rst``: the clock nets routed alone first, the trials that led
   there, and what the repair at global route then left.
+* ``place_8.rst``: the departure output register held in a band at the east
+  edge, what it did to the output gate's enable after the tree, and the
+  departure request loop that followed it east before the tree's repair.
+* ``grt_12.rst``: the departure band, the tree stage without placement
+  regions and the clock nets routed alone, together through the repaired
+  global route.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

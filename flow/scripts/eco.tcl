@@ -54,6 +54,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 861 "[llength $changed] cells added or resized."
+# Databases from before the tree stage dropped the placement regions still carry them
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
