@@ -41,42 +41,44 @@ handshake, and the gate-level simulations from all-ones flops, where the macro
 models flagged the power-up state at the first clock edge. All misses are in
 `signoff/pending` with their figures.
 
-Since route-4 the flow has changed in ways that have not yet been routed, so
-the routed figures below are route-4's (commit e28252c for its record). The
-metadata pair sits 6 um above the core's south edge (grt-6), the M7 to M9
-straps are every 10.8 um, and sign-off reads the macros with the
+Since route-4 the flow has changed in ways that have not yet been routed in
+detail, so the routed figures below are route-4's (commit e28252c for its
+record). The metadata pair sits 6 um above the core's south edge (grt-6), the
+M7 to M9 straps are every 10.8 um, and sign-off reads the macros with the
 specification's 4 mW alone. Placement keeps each bank pair's lane match in a
-strip above the pair (place-6, place-7): placed, the worst slack is -49.95 ps
-on a key register (TNS -347.9 ps). The repair at global route now keeps the
-first route and legalizes only the cells it adds or resizes (grt-7), and it
-repairs setup only. The tree stage aligns the port registers to the
-registers' mean arrival (cts-9): on grt-8's tree they lie within 26.5 ps (SS)
-and 34.8 ps (FF) of their mean on estimated parasitics, against the
-specification's 44.4 ps. In cts-9, on the placement before, no clock pin was
-over 60 ps of slew at TT. Before the tree, clock gates whose registers spread
-wide are now split by location (cts-10, not yet in a routed run): every gated
-tree is two buffers deep, and hold repair needs 4,276 buffers (3.17% of the
-cell area) instead of 8,438, but setup after the tree is -122.7 ps against
--98.8 ps at the copies of the departure's output gate, whose 544 registers
-span x = 37 to 217 um while its enable comes from the east edge.
+strip above the pair (place-6) and the departure output register, its clock
+gate and the gates in front of the gate's enable in a band at the east edge
+beside the `hdr_out` pins (place-8). The tree stage splits clock gates whose
+registers spread wide (cts-10), removes the placement regions once the gates
+are split, because the detailed placer pushed every new buffer out of each
+region whose group it was not in, and aligns the port registers to the
+registers' mean arrival (cts-9). Global routing routes the clock nets alone
+first, in a process of their own, and the repair at global route times the
+full route with the clock nets' parasitics from that route, whose guides the
+detailed router then follows (grt-11). In a full route the router had detoured
+the tree's top nets round the congestion over the bank row, which gave 729 to
+938 ps of clock skew (grt-8, grt-10).
 
-The flow still gives no database fit for detailed routing. In grt-8 the first
-global route converged, but it detoured the register tree's trunk round the
-congestion above the metadata pair (95 um of Steiner wire became about
-330 um), which spread the clock arrivals by 938 ps and left -1,091.8 ps of
-setup (runs/grt_8.rst). The next work is in this order: plan where the tree
-crosses the bank row, over which only M5 and M7 run vertically (a first route
-with the clock nets held to M6 and M7 still detoured the trunk, grt-10),
-relieve the channel above the metadata pair, hold the departure's output register near the east edge, and
-order each scan chain by clock tree so that hold repair needs fewer buffers
-still.
+The figures of the current flow come from run grt-12 (commit 6588715 for its
+record, flow of commit efb236f): placed, the worst slack is -204.5 ps on the
+departure request loop (against -49.95 ps before the departure band, so the
+placed target is missed again), after the tree it is -1.4 ps (TNS -3.5 ps,
+hold -12.7 ps at the macros' write-data pins, left to the ECO stage), and after
+the repair at global route -120.1 ps (TNS -4.1 ns) on the key register, with no
+overflow and 220.5 ps of setup skew. The setup repair at global route reached
+-40.5 ps, and 80 ps were lost in the legalization and the incremental route
+that followed it. Route-5, the detailed route of grt-12, had not finished when
+this was written. The ECO stage has not yet completed a run: on route-4's
+database it repaired setup on extracted parasitics from -326.9 to -48.4 ps
+before legalization, and its incremental global route had not ended after 45
+minutes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -326.9 ps routed and extracted, without repair after the tree (TNS -146.6 ns); -42.7 ps after the tree's repair; -22.9 ps after repair at global route (grt-4) | route-4 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -326.9 ps routed and extracted, without repair after the tree (TNS -146.6 ns); current flow: -1.4 ps after the tree's repair, -120.1 ps after repair at global route (TNS -4.1 ns), -204.5 ps placed | route-4, grt-12 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
 | Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | route-4 |
-| Hold | no negative slack at any corner | -108.2 ps (SS), -65.3 ps (FF) | route-4 |
+| Hold | no negative slack at any corner | -108.2 ps (SS), -65.3 ps (FF); -23.8 ps (SS) at global route, on the macros' write-data pins | route-4, grt-12 |
 | Max transition | 100 ps | 8,345 pins over at SS, worst 670.8 ps | route-4 |
 | Clock at port registers | within 44.4 ps of the mean (sign-off) | 153.5 ps at SS routed; 26.5 ps (SS) and 34.8 ps (FF) after the tree, estimated | route-4, grt-8 |
 | Clock-pin slew | 60 ps at TT (sign-off) | 229.6 ps, 275 pins routed; 52.4 ps after the tree, estimated | route-4, cts-9 |
@@ -120,11 +122,21 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   the mouths (grt-6); that floorplan has not reached detailed routing.
 - The stock repair at global route ends with an incremental route that did
   not end in two hours (route-3), and routing the whole design again after
-  the repair undid it (grt-6). The flow's hook now keeps the first route and
-  routes only the repaired cells' nets again; after repair_design that took
-  minutes (grt-7), but no run has yet reached the end of the hook. Hold repair
-  on global-route parasitics moved at six seconds a move, so hold is repaired
-  after the tree and in the ECO stage only.
+  the repair undid it (grt-6). The flow's hook keeps the first route and
+  routes only the repaired cells' nets again, which takes minutes (grt-11,
+  grt-12). Setup lost 80 to 100 ps between the end of the setup repair and the
+  incremental route after its legalization, where a few new or resized cells
+  still move up to 20 um (grt-12); which move costs it has not been traced.
+  Hold repair on global-route parasitics moved at six seconds a move, so hold
+  is repaired after the tree and in the ECO stage only.
+- The key register paths (bank read words to `key_xbar/key_data_reg`) swing
+  by tens of picoseconds between placements and are the worst after the
+  repair at global route in grt-12 (-120.1 ps); not traced.
+- The clock nets' guides from their own route are handed to the detailed
+  router although the signal nets were routed without them, so the clock
+  wires add demand that the global route did not see (41,743 um against
+  1,425,083 um in grt-12). Whether that costs detailed-routing violations is
+  seen in route-5.
 - The hand-off views (GDS, abstract LEF, netlist, a timing view at each
   corner, SPEF and both modes' SDC) were written from route-4 by the commands
   of `make handoff`, called directly; the target itself has not run. The ECO
@@ -144,10 +156,9 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   the big gates' enables. Whether the alignment survives routing has not been
   seen, since no aligned tree has been routed.
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
-  and M3. It needed 23 extra iterations and 60 minutes in grt-8 (17 and 21
-  minutes in grt-6, before the denser M7 straps, the lane-match strips and
-  grt-8's hold buffers), with the overflow above the metadata pair and over
-  the key crossbar.
+  and M3. It needed 16 extra iterations and 14 minutes in grt-12 (23 and 60
+  minutes in grt-8), with the overflow above the metadata pair and over the
+  key crossbar.
 - `phv_bank_slice` and `phv_meta_slice` repeat their lane-merge instance and
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
