@@ -665,9 +665,18 @@ inputs need for hold at the fast corner, but never by more than its setup
 slack less a 40 ps reserve for repair. An early macro clock comes straight off
 the update-to-write stage (section Timing budgets), so where that stage has no
 slack, hold at the macro inputs is met with delay cells. The tree is estimated
-on M5 and routed on M4 to M7, with twice the width and spacing on the nets
-that drive only tree buffers. ``reg_clk`` has its own small tree for the
-register-port front end.
+on M5 and routed on M4 to M7 with the default rule, because the incremental
+global route once stopped (GRT-0183) on a trunk net with a non-default rule.
+``reg_clk`` has its own small tree for the register-port front end.
+
+The tree's top nets cross the bank row, where the global router meets its
+worst congestion, and in a full route it detoured them (a 95 um trunk became
+about 330 um of wire, and skew at global route reached 938 ps). We therefore
+route the clock nets alone first and keep that route: the repair at global
+route times the full route with the clock nets' parasitics from their own
+route, and the detailed router follows their guides from it (runs grt-11 and
+grt-12, about 220 ps of setup skew at global route against 216 ps estimated
+after the tree).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``phv_clock_gate``. They
 cover the profile tables (one gate per table), the staging register, the
@@ -687,7 +696,8 @@ registers within 50 um). An ICGx1 gains about 7 ps of slew per fF at SS, so it
 drives only the root buffer beside it, and that BUFx12 reaches four leaf
 buffers in such a square with about 22 fF, or 32 ps of slew. Each copy is
 placed at the register nearest the middle of its cluster and joins the
-placement region of its registers where they have one. Every gated tree is
+placement region of its registers where they have one, before the regions
+are removed. Every gated tree is
 then two buffers deep, and a gate's clock arrives 22 to 116 ps ahead of its
 registers (run cts-10).
 
@@ -899,7 +909,14 @@ lane match of both slices (the byte picks and the logic in front of them) in an
 metadata slices stay in a column under their macros. The two
 pass-through stages stay in bands along the north and south edges under the
 bus pins, sized for half density (about 55 × 5 um each), so that the full
-cycle between the stages is left for the 135 um from north to south. Every
+cycle between the stages is left for the 135 um from north to south. The
+departure output register, its clock gate and the two gates between
+``hdr_out_ready`` and the gate's enable stay in a band at the east edge beside
+the ``hdr_out`` pins, 4.3 um wide, so that the enable and the output paths
+stay short (run place-8). The regions serve global placement only. Once the
+clock gates are split, the tree stage removes them, because the detailed
+placer keeps every cell out of each region whose group it is not in and so
+pushed new tree, hold and repair buffers up to 38 um away. Every
 cell keeps two sites free at either side in global placement and one in
 legalization, which leaves room for pin access on M2.
 
