@@ -902,7 +902,7 @@ of 215.3 um, and each side takes 105.0 um of 135.0 um. On the north edge the
 pass-through entry (73.9 um) lies west of the key, update and extraction pins,
 and the pass-through exit on the south edge is placed at the same x.
 
-Placement holds four kinds of logic in regions. Each bank pair's slices stay
+Placement holds five kinds of logic in regions. Each bank pair's slices stay
 in their column of the row, from 2 um south to 8 um north of the row, and the
 lane match of both slices (the byte picks and the logic in front of them) in an
 8 um strip of the same column above that, on the side of the update pins. The
