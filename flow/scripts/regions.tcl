@@ -134,7 +134,11 @@ proc input_cone {cells pin prefix} {
   set cone [dict create]
   set pending {}
   foreach cell $cells {
-    lappend pending [$cell findITerm $pin]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [string match $pin [[$iterm getMTerm] getName]]} {
+        lappend pending $iterm
+      }
+    }
   }
   while {[llength $pending] > 0} {
     set net [[lindex $pending end] getNet]
@@ -157,6 +161,28 @@ proc input_cone {cells pin prefix} {
     }
   }
   return [concat $cells [dict keys $cone]]
+}
+
+# Cells that the given nets reach through logic alone
+proc output_cone {nets} {
+  set cone [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $cone $inst] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict set cone $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cone
 }
 
 # Lane match: every cell of the slice whose output reaches a byte pick through logic alone
@@ -186,8 +212,8 @@ dict for {prefix flops} $picks {
 # Left free, the enable decode sat with the departure control at x = 80 um, and the enable from
 # hdr_out_ready crossed the core and came back to the gate's copies at the east edge (run cts-10).
 # The band spans the pins and is sized for half density, and pair 7's column and strip end at
-# its west edge. The departure control follows the band east, so the departure request loop
-# misses by about 200 ps after placement and is met only by the tree stage's repair (run place-8).
+# its west edge. The departure control followed the band east (run place-8), so it has a box of
+# its own further down.
 set pin_bottom [$core yMax]
 set pin_top [$core yMin]
 set outputs {}
@@ -242,23 +268,7 @@ foreach inst $outputs {
   }
 }
 
-set ready_cone [dict create]
-while {[llength $ready_nets] > 0} {
-  set net [lindex $ready_nets end]
-  set ready_nets [lrange $ready_nets 0 end-1]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [dict exists $ready_cone $inst] || [[$inst getMaster] isSequential]} {
-      continue
-    }
-    dict set ready_cone $inst 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend ready_nets [$output getNet]
-      }
-    }
-  }
-}
+set ready_cone [output_cone $ready_nets]
 set output_cells $outputs
 foreach inst [input_cone [dict keys $output_gates] ENA departure/] {
   if {[dict exists $output_gates $inst] || [dict exists $ready_cone $inst]} {
@@ -332,6 +342,95 @@ foreach inst [concat [dict get $members metadata] [dict values $metas]] {
 lassign [lmap v $meta_box {expr {double($v) / $dbu}}] x_min y_min x_max y_max
 utl::info FLW 827 [format "Region metadata: %d cells, x %.2f to %.2f um, y %.2f to %.2f um." \
   [llength [dict get $members metadata]] $x_min $x_max $y_min $y_max]
+
+# Departure control
+# The departure's entry flags, slot tags and output beat counter stay in a box against the metadata
+# column's west side, level with hdr_out_ready, with the request decode and the issue logic's gates
+# from depart_request to depart_grant. Left free, they followed the output band east to x = 135 um
+# while the queue stayed at the south-west corner and the grant's gates near it, so the request loop
+# crossed the core twice and missed by 204 ps after placement (run place-8). The box is sized for
+# half density.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 850 "Net [$net getName] has no driver."
+}
+
+set control_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isSequential] &&
+      ([regexp {^departure/(entry_valid|entry_reserved|out_beat|lower_tag|upper_tag|slot_tag)\\?\[} $name] ||
+       [regexp {^departure/(out_generation|beat_entry\\?\[\d\\?\]\.(late|owner))\$} $name])} {
+    lappend control_flops $inst
+  }
+}
+if {[llength $control_flops] != 28} {
+  utl::error FLW 847 "Expected 28 departure control flops, found [llength $control_flops]."
+}
+
+set request_net [$block findNet depart_request]
+set grant_net [$block findNet depart_grant]
+if {$request_net eq "NULL" || $grant_net eq "NULL"} {
+  utl::error FLW 846 "Nets depart_request and depart_grant not found."
+}
+set request_cone [output_cone [list $request_net]]
+set grant_driver [net_driver $grant_net]
+set control_cells [dict create]
+foreach inst [concat [input_cone $control_flops D departure/] [input_cone [list [net_driver $request_net]] * departure/]] {
+  if {[$inst getGroup] eq "NULL"} {
+    dict set control_cells $inst 1
+  }
+}
+foreach inst [input_cone [list $grant_driver] * issue/] {
+  if {$inst eq $grant_driver || [dict exists $request_cone $inst]} {
+    dict set control_cells $inst 1
+  }
+}
+
+set area 0.0
+foreach inst [dict keys $control_cells] {
+  set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+}
+set control_width [expr {round(sqrt(2.0 * $area))}]
+set ready_box [[$block findBTerm hdr_out_ready] getBBox]
+set ready_y [expr {([$ready_box yMin] + [$ready_box yMax]) / 2}]
+set control_box [list [expr {[lindex $meta_box 0] - $control_width}] [expr {$ready_y - $control_width / 2}] \
+  [lindex $meta_box 0] [expr {$ready_y + $control_width / 2}]]
+set group [create_region_group departure_control [list $control_box]]
+foreach inst [dict keys $control_cells] {
+  $group addInst $inst
+}
+lassign [lmap v $control_box {expr {double($v) / $dbu}}] x_min y_min x_max y_max
+utl::info FLW 848 [format "Region departure_control: %d cells, %.1f um2, x %.2f to %.2f um, y %.2f to %.2f um." \
+  [dict size $control_cells] [expr {$area / $dbu / $dbu}] $x_min $x_max $y_min $y_max]
+
+# Key window side
+# The flop that picks the low or high banks of the extraction window drives one two-input
+# multiplexer per window bit, beside the read registers all along the row. Left free, it sat south
+# of the row with the profiles, part of the multiplexers followed it under the row, and the key
+# register missed by 117 ps through them (run place-8). It gets a small box over the middle of the
+# row, on top of the lane-match strips.
+set window_side {}
+foreach inst [$block getInsts] {
+  if {[string match key_xbar/chosen_side.side* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend window_side $inst
+  }
+}
+if {[llength $window_side] == 1} {
+  set row_centre [expr {([lindex $columns 0 0] + [lindex $columns 7 1]) / 2}]
+  set side_bottom [expr {$row_top + $band + round($request_band * $dbu)}]
+  set half_width [expr {round(2.16 * $dbu)}]
+  set side_box [list [expr {$row_centre - $half_width}] $side_bottom [expr {$row_centre + $half_width}] \
+    [expr {$side_bottom + 4 * $row_height}]]
+  set group [create_region_group window_side [list $side_box]]
+  $group addInst [lindex $window_side 0]
+  lassign [lmap v $side_box {expr {double($v) / $dbu}}] x_min y_min x_max y_max
+  utl::info FLW 849 [format "Region window_side: x %.2f to %.2f um, y %.2f to %.2f um." $x_min $x_max $y_min $y_max]
+}
 
 # Pass-through stages
 # Each stage of the memory crossbar's bus sits in a band along its own edge, under the bus pins, so
