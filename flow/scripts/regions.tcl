@@ -410,26 +410,64 @@ utl::info FLW 848 [format "Region departure_control: %d cells, %.1f um2, x %.2f 
 
 # Key window side
 # The flop that picks the low or high banks of the extraction window drives one two-input
-# multiplexer per window bit, beside the read registers all along the row. Left free, it sat south
-# of the row with the profiles, part of the multiplexers followed it under the row, and the key
-# register missed by 117 ps through them (run place-8). It gets a small box over the middle of the
-# row, on top of the lane-match strips.
-set window_side {}
+# multiplexer per window bit through a buffer tree of its own. The multiplexers take the read
+# registers at the top of the bank row and feed the field multiplexers north of it, but left free,
+# part of them sat under the row with the flop and the departure's beat buffer, and the key register
+# missed by 117 ps through them (run place-8). A box for the flop alone over the middle of the row
+# still left the multiplexers under it and the key register at -50 ps (run place-9a). So the flop,
+# its tree and the multiplexers get a strip over each pair's lane-match strip, three times their
+# area in all, because the placers' padding adds about two thirds to cells this small. The channels
+# between the pairs stay open: with one strip along the whole row, two cells that the resizer left
+# in a channel at mid-row lay more than 100 rows from a free row, and the detailed placer failed
+# (DPL-0036, run place-9b).
+set side_flops {}
 foreach inst [$block getInsts] {
   if {[string match key_xbar/chosen_side.side* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend window_side $inst
+    lappend side_flops $inst
   }
 }
-if {[llength $window_side] == 1} {
-  set row_centre [expr {([lindex $columns 0 0] + [lindex $columns 7 1]) / 2}]
+if {[llength $side_flops] == 1} {
+  # Flop, tree and multiplexers
+  set side_cells [dict create [lindex $side_flops 0] 1]
+  set pending $side_flops
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $side_cells $load]} {
+          continue
+        }
+        dict set side_cells $load 1
+        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+          lappend pending $load
+        }
+      }
+    }
+  }
+
+  # Strips over the pair columns
+  set area 0.0
+  foreach inst [dict keys $side_cells] {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+  set width 0
+  foreach column $columns {
+    incr width [expr {[lindex $column 1] - [lindex $column 0]}]
+  }
   set side_bottom [expr {$row_top + $band + round($request_band * $dbu)}]
-  set half_width [expr {round(2.16 * $dbu)}]
-  set side_box [list [expr {$row_centre - $half_width}] $side_bottom [expr {$row_centre + $half_width}] \
-    [expr {$side_bottom + 4 * $row_height}]]
-  set group [create_region_group window_side [list $side_box]]
-  $group addInst [lindex $window_side 0]
-  lassign [lmap v $side_box {expr {double($v) / $dbu}}] x_min y_min x_max y_max
-  utl::info FLW 849 [format "Region window_side: x %.2f to %.2f um, y %.2f to %.2f um." $x_min $x_max $y_min $y_max]
+  set side_top [expr {$side_bottom + round(3.0 * $area / $width)}]
+  set side_boxes [lmap column $columns {list [lindex $column 0] $side_bottom [lindex $column 1] $side_top}]
+  set group [create_region_group window_side $side_boxes]
+  foreach inst [dict keys $side_cells] {
+    $group addInst $inst
+  }
+  utl::info FLW 849 [format "Region window_side: %d cells, %.1f um2, over the 8 pair columns, y %.2f to %.2f um." \
+    [dict size $side_cells] [expr {$area / $dbu / $dbu}] [expr {double($side_bottom) / $dbu}] [expr {double($side_top) / $dbu}]]
 }
 
 # Pass-through stages
