@@ -285,6 +285,24 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - 16,994 um2 (cts-12); hold buffers 4.55% of cell area (4.26% cts-11); port registers 36.4 ps apart at SS
+   * - place-9
+     - 4c99243
+     - placement with the departure control in a box and the key window side in strips over the pair columns, three versions (4ecd240, place-9b failed in detailed placement, 6368234)
+     - -26.2 (place-9c, byte picks; -68.2 place-9a; request loop +396.5)
+     - -707 (place-9c; -1,378 place-9a)
+     - not read
+     - not run
+     - not run
+     - 15,629 um2 (53%)
+   * - cts-13, cts-13b
+     - 4c99243
+     - clock tree of place-9c, this branch's stage and cts-12's; both failed in the last legalization (DPL-0017 in the output band)
+     - -8.97 (setup repair's log, before the hold repair; not confirmed)
+     - -20.2 (same)
+     - not read
+     - not run
+     - not run
+     - 4,265 hold buffers inserted before the failure
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -335,5 +353,8 @@ hops). The records:
 * ``place_8.rst``: the departure output register held in a band at the east
   edge, what it did to the output gate's enable after the tree, and the
   departure request loop that followed it east before the tree's repair.
+* ``place_9.rst``: the departure control held between the queue and the east
+  edge, which brought the request loop back, and the key window's side
+  multiplexers held over the row, which brought the key register back.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
