@@ -312,6 +312,24 @@ until a clock tree exists. Area is the core outline and the design area
      - 0 after 16 extra iterations, 14 min
      - not run
      - wire length 1,425,083 um; setup skew 220.5 ps
+   * - place-9
+     - 4c99243
+     - placement with the departure control in a box and the key window side in strips over the pair columns, three versions (4ecd240, place-9b failed in detailed placement, 6368234)
+     - -26.2 (place-9c, byte picks; -68.2 place-9a; request loop +396.5)
+     - -707 (place-9c; -1,378 place-9a)
+     - not read
+     - not run
+     - not run
+     - 15,629 um2 (53%)
+   * - cts-13, cts-13b
+     - 4c99243
+     - clock tree of place-9c, this branch's stage and cts-12's; both failed in the last legalization (DPL-0017 in the output band)
+     - -8.97 (setup repair's log, before the hold repair; not confirmed)
+     - -20.2 (same)
+     - not read
+     - not run
+     - not run
+     - 4,265 hold buffers inserted before the failure
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -369,5 +387,8 @@ hops). The records:
 * ``grt_12.rst``: the departure band, the tree stage without placement
   regions and the clock nets routed alone, together through the repaired
   global route.
+* ``place_9.rst``: the departure control held between the queue and the east
+  edge, which brought the request loop back, and the key window's side
+  multiplexers held over the row, which brought the key register back.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.
