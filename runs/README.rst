@@ -323,13 +323,22 @@ until a clock tree exists. Area is the core outline and the design area
      - 15,629 um2 (53%)
    * - cts-13, cts-13b
      - 4c99243
-     - clock tree of place-9c, this branch's stage and cts-12's; both failed in the last legalization (DPL-0017 in the output band)
+     - clock tree of place-9c, the tree stage of commit c5b8ab4 and cts-12's; both failed in the last legalization (DPL-0017 in the output band)
      - -8.97 (setup repair's log, before the hold repair; not confirmed)
      - -20.2 (same)
      - not read
      - not run
      - not run
      - 4,265 hold buffers inserted before the failure
+   * - eco-1
+     - 4c99243
+     - the ECO stage (efb236f) on route-4's routed database; stopped in its incremental global route
+     - -48.4 after setup repair, before legalization (-326.9 extracted)
+     - -350 (-132,280)
+     - -49.9 (-108.2)
+     - not run
+     - not run
+     - 9,147 cells added or resized; incremental global route of 12,196 nets did not end in over an hour
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -390,5 +399,7 @@ hops). The records:
 * ``place_9.rst``: the departure control held between the queue and the east
   edge, which brought the request loop back, and the key window's side
   multiplexers held over the row, which brought the key register back.
+* ``eco_1.rst``: the ECO stage's first run, on route-4's layout, and the
+  incremental global route that stops it.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

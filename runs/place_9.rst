@@ -2,7 +2,7 @@
 Place-9: departure control and the key window side held by regions
 ==================================================================
 
-Place-9 takes the floorplan of the combined branch (RTL of commit 4c99243, flow
+Place-9 takes main's floorplan (RTL of commit 4c99243, flow
 of commit c5b8ab4) through placement with two more regions, in three versions.
 Place-9a holds the departure control in a box beside the metadata column and
 the key window's side flop over the middle of the row (commit 4ecd240).
@@ -175,7 +175,7 @@ south before crossing to the band. No such split limits place-9c.
 Tree stage
 ==========
 
-Cts-13 ran the tree stage of this branch on place-9c and failed in its last
+Cts-13 ran the tree stage of commit c5b8ab4 on place-9c and failed in its last
 legalization, after the hold repair::
 
    [INFO RSZ-0032] Inserted 4265 hold buffers.
@@ -184,7 +184,7 @@ legalization, after the hold repair::
 
 The failing flop is in the output band. Since cts-12 ran before the tree
 stage put repaired cells into their regions' groups (commit c5b8ab4), cts-13b
-ran cts-12's tree stage (branch ``depart``, which differs only by that join)
+ran cts-12's tree stage (commit e33e606, which differs only by that join)
 on the same placement. It failed at the same flop with the same figures, so
 the join is not the cause. The band held 53% of its area in cells in both
 place-8b and place-9c, and 55% after cts-12. The cause was not traced.
