@@ -330,6 +330,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not run
      - not run
      - 4,265 hold buffers inserted before the failure
+   * - cts-14
+     - 4c99243
+     - clock tree of place-9c with the tree stage that removes the placement regions (efb236f)
+     - -1.4 (after the tree's repair)
+     - -2.6
+     - +4.6
+     - not run
+     - not run
+     - 16,703 um2 (57%); setup skew 205.2 ps
    * - eco-1
      - 4c99243
      - the ECO stage (efb236f) on route-4's routed database; stopped in its incremental global route

@@ -235,3 +235,40 @@ the strips add above the lane-match strips are not known. ``signoff run
 the ``hdr_out_ready`` pin to the middle of the east pin group was not tried.
 The floorplan check (``scripts/check_floorplan.tcl``) passed on place-9c's
 ``3_place.odb``.
+
+Tree stage without regions (cts-14)
+===================================
+
+Cts-14 ran the tree stage of commit efb236f, which removes the placement
+regions once the clock gates are split, on place-9c (four threads). It passed
+legalization, and the figures after the tree are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - After the tree stage (placement parasitics, SS)
+     - cts-12 (place-8b)
+     - grt-12's tree (place-8b)
+     - cts-14 (place-9c)
+   * - setup WNS / TNS
+     - -17.4 / -80.5 ps
+     - -1.4 / -3.5 ps
+     - -1.4 / -2.6 ps
+   * - hold WNS
+     - -12.6 ps
+     - -12.7 ps
+     - +4.6 ps
+   * - setup skew (``report_clock_skew``)
+     - not read
+     - 216.2 ps
+     - 205.2 ps
+   * - largest legalization move after hold repair
+     - not read
+     - 14.9 um
+     - 20.1 um
+
+Hold repair found 5,227 failing endpoints. Cts-13's failure is therefore the
+regions' (the band could not take the flop back once hold buffers filled its
+neighbourhood), and without them the tree stage passes on place-9c. Not run:
+global route and later stages on place-9c.
