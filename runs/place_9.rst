@@ -268,7 +268,7 @@ legalization, and the figures after the tree are:
      - 14.9 um
      - 20.1 um
 
-Hold repair found 5,227 failing endpoints. Cts-13's failure is therefore the
-regions' (the band could not take the flop back once hold buffers filled its
-neighbourhood), and without them the tree stage passes on place-9c. Not run:
+Hold repair found 5,227 failing endpoints. Without the regions the same
+placement passes the legalization that stopped cts-13, so that failure came
+with the regions; which cells crowded the band was not traced. Not run:
 global route and later stages on place-9c.
