@@ -48,7 +48,8 @@ M7 to M9 straps are every 10.8 um, and sign-off reads the macros with the
 specification's 4 mW alone. Placement keeps each bank pair's lane match in a
 strip above the pair (place-6) and the departure output register, its clock
 gate and the gates in front of the gate's enable in a band at the east edge
-beside the `hdr_out` pins (place-8). The tree stage splits clock gates whose
+beside the `hdr_out` pins (place-8), and the departure control and the key
+window's side logic in regions of their own (place-9). The tree stage splits clock gates whose
 registers spread wide (cts-10), removes the placement regions once the gates
 are split, because the detailed placer pushed every new buffer out of each
 region whose group it was not in, and aligns the port registers to the
@@ -59,26 +60,30 @@ detailed router then follows (grt-11). In a full route the router had detoured
 the tree's top nets round the congestion over the bank row, which gave 729 to
 938 ps of clock skew (grt-8, grt-10).
 
-The figures of the current flow come from run grt-12 (commit 6588715 for its
-record, flow of commit efb236f): placed, the worst slack is -204.5 ps on the
-departure request loop (against -49.95 ps before the departure band, so the
-placed target is missed again), after the tree it is -1.4 ps (TNS -3.5 ps,
-hold -12.7 ps at the macros' write-data pins, left to the ECO stage), and after
-the repair at global route -120.1 ps (TNS -4.1 ns) on the key register, with no
-overflow and 220.5 ps of setup skew. The setup repair at global route reached
--40.5 ps, and 80 ps were lost in the legalization and the incremental route
-that followed it. Route-5, the detailed route of grt-12, had not finished when
-this was written. The ECO stage has not yet completed a run: on route-4's
-database it repaired setup on extracted parasitics from -326.9 to -48.4 ps
-before legalization, and its incremental global route had not ended after 45
-minutes.
+The current flow has been run through the tree stage (cts-14, on placement
+place-9c) and, one placement earlier, through the repair at global route
+(grt-12, on place-8b). Place-9c also holds the departure control in a box
+beside the metadata column and the key window's side flop with its
+multiplexers in strips over the pair columns, and its worst placed slack is
+-26.2 ps (TNS -707 ps, on the update's byte picks), within the placed target
+of about -45 ps again. After the tree the worst setup slack is -1.4 ps (TNS
+-2.6 ps) and hold passes (+4.6 ps), with 205.2 ps of setup skew (cts-14). On
+place-8b, grt-12 routed globally with no overflow and left -120.1 ps (TNS
+-4.1 ns) on the key register after its repair, which had reached -40.5 ps
+before the legalization and incremental route that followed it. Route-5, the
+detailed route of grt-12, had finished its first pass with 48,274 violations
+(route-4: 99,007) when this was written, and was stopped unfinished. The ECO
+stage has not yet completed a run: on route-4's database it repaired setup on
+extracted parasitics from -326.9 to -48.4 ps before legalization, and its
+incremental global route had not ended after an hour (eco-1). These figures
+come from the records of commit 8eab948.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -326.9 ps routed and extracted, without repair after the tree (TNS -146.6 ns); current flow: -1.4 ps after the tree's repair, -120.1 ps after repair at global route (TNS -4.1 ns), -204.5 ps placed | route-4, grt-12 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -326.9 ps routed and extracted, without repair after the tree (TNS -146.6 ns); current flow: -26.2 ps placed (place-9c), -1.4 ps after the tree's repair (cts-14), -120.1 ps after repair at global route (TNS -4.1 ns, grt-12 on place-8b) | route-4, place-9, cts-14, grt-12 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
 | Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | route-4 |
-| Hold | no negative slack at any corner | -108.2 ps (SS), -65.3 ps (FF); -23.8 ps (SS) at global route, on the macros' write-data pins | route-4, grt-12 |
+| Hold | no negative slack at any corner | -108.2 ps (SS), -65.3 ps (FF); +4.6 ps (SS) after the tree (cts-14); -23.8 ps (SS) at global route on the macros' write-data pins (grt-12) | route-4, cts-14, grt-12 |
 | Max transition | 100 ps | 8,345 pins over at SS, worst 670.8 ps | route-4 |
 | Clock at port registers | within 44.4 ps of the mean (sign-off) | 153.5 ps at SS routed; 26.5 ps (SS) and 34.8 ps (FF) after the tree, estimated | route-4, grt-8 |
 | Clock-pin slew | 60 ps at TT (sign-off) | 229.6 ps, 275 pins routed; 52.4 ps after the tree, estimated | route-4, cts-9 |
