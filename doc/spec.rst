@@ -902,7 +902,7 @@ of 215.3 um, and each side takes 105.0 um of 135.0 um. On the north edge the
 pass-through entry (73.9 um) lies west of the key, update and extraction pins,
 and the pass-through exit on the south edge is placed at the same x.
 
-Placement holds five kinds of logic in regions. Each bank pair's slices stay
+Placement holds seven kinds of logic in regions. Each bank pair's slices stay
 in their column of the row, from 2 um south to 8 um north of the row, and the
 lane match of both slices (the byte picks and the logic in front of them) in an
 8 um strip of the same column above that, on the side of the update pins. The
@@ -913,7 +913,16 @@ cycle between the stages is left for the 135 um from north to south. The
 departure output register, its clock gate and the two gates between
 ``hdr_out_ready`` and the gate's enable stay in a band at the east edge beside
 the ``hdr_out`` pins, 4.3 um wide, so that the enable and the output paths
-stay short (run place-8). The regions serve global placement only. Once the
+stay short (run place-8). With the band, the departure control followed it
+east, and the request loop from the queue at the south-west corner through
+the issue logic back to ``entry_reserved`` crossed the core three times, so
+the departure control, its request decode and the issue's two gates from
+``depart_request`` to ``depart_grant`` stay in a box beside the metadata
+column, level with ``hdr_out_ready``. The key window's side flop drives 640
+multiplexers whose inputs come from the read registers at the top of the row,
+so it stays with its buffers and multiplexers in strips over the pair columns
+just above the row, which leave the channels between pairs open (run
+place-9). The regions serve global placement only. Once the
 clock gates are split, the tree stage removes them, because the detailed
 placer keeps every cell out of each region whose group it is not in and so
 pushed new tree, hold and repair buffers up to 38 um away. Every
