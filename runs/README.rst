@@ -341,13 +341,13 @@ until a clock tree exists. Area is the core outline and the design area
      - 16,703 um2 (57%); setup skew 205.2 ps
    * - route-5
      - 4c99243
-     - detailed route of grt-12, stopped after its first pass at the end of the session
+     - detailed route of grt-12, stopped in its third pass at the end of the session
      - not read
      - not read
      - not read
      - 0 (grt-12)
-     - 48,274 after the first pass (route-4: 99,007)
-     - wire length 1,236,790 um after the first pass
+     - 48,274 after the first pass, 16,803 after the second (route-2: 54,230, 24,357)
+     - wire length 1,236,375 um after the second pass
    * - eco-1
      - 4c99243
      - the ECO stage (efb236f) on route-4's routed database; stopped in its incremental global route
@@ -419,7 +419,7 @@ hops). The records:
   multiplexers held over the row, which brought the key register back.
 * ``eco_1.rst``: the ECO stage's first run, on route-4's layout, and the
   incremental global route that stops it.
-* ``route_5.rst``: the first detailed-routing pass of grt-12, where it was
-  stopped.
+* ``route_5.rst``: the first two detailed-routing passes of grt-12, where it
+  was stopped.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

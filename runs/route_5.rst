@@ -5,11 +5,12 @@ Route-5: detailed routing of grt-12 (stopped)
 Route-5 took grt-12's repaired global route (place-8b, flow of commit
 efb236f) into the flow's detailed route at 14 threads. It is the first
 detailed route with the clock nets following the guides of their own global
-route. The run was stopped at the end of the session, so it has no final
-violation count, fill or timing.
+route. The run was stopped at the end of the session, in its third pass, so it has
+no final violation count, fill or timing.
 
 The first pass took 25.5 minutes and 31.4 GB at its peak, and ended with
-48,274 violations, against 99,007 after route-4's first pass::
+48,274 violations, against 54,230 in route-2's first pass (the detailed route
+that route-4 went on with, eight threads)::
 
    [INFO DRT-0199]   Number of violations = 48274.
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -21,8 +22,15 @@ The first pass took 25.5 minutes and 31.4 GB at its peak, and ended with
    eolKeepOut           0  14241      0   2994      0   3307      0    582      0     84      0     21
    Total wire length = 1236790 um.
 
-As in route-4, most of them are on M2 (end-of-line keep-out and shorts),
-where the detailed router does its pin access.
+As in route-2, most of them are on M2 (end-of-line keep-out and shorts),
+where the detailed router does its pin access. The second pass took 30.9
+minutes (35.6 GB at its peak) and ended with 16,803, against 24,357 in
+route-2::
+
+   [INFO DRT-0199]   Number of violations = 16803.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1173     82    692     14    682     10    111      1     29      0      4
+   eolKeepOut           0   4284      0   1483      0   2109      0    363      0     48      0     12
 
 Not run: the later passes to the end, fill, the ECO stage, the final stage and
 sign-off. Where the violations sit, and whether the clock wires that the

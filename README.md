@@ -71,8 +71,8 @@ of about -45 ps again. After the tree the worst setup slack is -1.4 ps (TNS
 place-8b, grt-12 routed globally with no overflow and left -120.1 ps (TNS
 -4.1 ns) on the key register after its repair, which had reached -40.5 ps
 before the legalization and incremental route that followed it. Route-5, the
-detailed route of grt-12, had finished its first pass with 48,274 violations
-(route-4: 99,007) when this was written, and was stopped unfinished. The ECO
+detailed route of grt-12, had finished two passes with 48,274 and 16,803
+violations (route-2: 54,230 and 24,357) when it was stopped unfinished. The ECO
 stage has not yet completed a run: on route-4's database it repaired setup on
 extracted parasitics from -326.9 to -48.4 ps before legalization, and its
 incremental global route had not ended after an hour (eco-1). These figures
