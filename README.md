@@ -76,7 +76,7 @@ violations (route-2: 54,230 and 24,357) when it was stopped unfinished. The ECO
 stage has not yet completed a run: on route-4's database it repaired setup on
 extracted parasitics from -326.9 to -48.4 ps before legalization, and its
 incremental global route had not ended after an hour (eco-1). These figures
-come from the records of commit 8eab948.
+come from the records of commit fd45f9e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
