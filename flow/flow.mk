@@ -60,7 +60,8 @@ $(STAMPS)/cts.md5: $(FLOW_ROOT)/flow/cts.mk $(FLOW_HOOKS)/cts.tcl $(FLOW_HOOKS)/
 $(STAMPS)/global_route.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/global_route_repair.tcl \
     $(FLOW_HOOKS)/clock_route.tcl $(FLOW_HOOKS)/merge_nets.py
 $(STAMPS)/detailed_route.md5: $(FLOW_ROOT)/flow/route.mk
-$(STAMPS)/eco.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/hold_cells.tcl
+$(STAMPS)/eco.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/eco_guides.tcl \
+    $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/hold_cells.tcl
 $(STAMPS)/final.md5: $(FLOW_ROOT)/flow/final.mk $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
 
 # Stock metrics
@@ -115,10 +116,10 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/detailed
 	$(ORFS) NUM_CORES=$(DETAILED_ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # Timing and slew ECO on the routed database; the final stages take its result as the routed database.
-# ECO=0 takes the routed database as it is.
+# ECO=0 takes the routed database as it is. Its detailed route runs alone too.
 ECO ?= 1
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.md5
-	$(ORFS) run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(DETAILED_ROUTE_CORES) run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 ifeq ($(ECO),0)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb

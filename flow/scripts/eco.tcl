@@ -29,31 +29,78 @@ proc report_state {label} {
 extract_both_corners 5_4_eco_start
 report_state "before the repair"
 
-# Cells as routed
-set before [dict create]
+# Cells and connections as routed
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set terms_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terms_before [$net getName] [net_terms $net]
+  }
 }
 
 # Repair on the extracted parasitics
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_hold_with_delay_cells 5
 
-# Only new and resized cells move in legalization
-set changed {}
+# Pin shapes on the routing layers
+# A swap to another Vt of the same cell changes only the implant layers, so the cell keeps its
+# place and its wires.
+proc routing_pins {master_name} {
+  if {[info exists ::routing_pins_cache($master_name)]} {
+    return $::routing_pins_cache($master_name)
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend shapes [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set ::routing_pins_cache($master_name) [lsort $shapes]
+  return $::routing_pins_cache($master_name)
+}
+
+# Only new cells and cells whose pins changed shape move in legalization
+set reshaped {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    lappend reshaped $inst
+    continue
+  }
+  set old_master [lindex [dict get $cells_before $name] 0]
+  if {$old_master ne $master && [routing_pins $old_master] ne [routing_pins $master]} {
+    lappend reshaped $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    incr vt_swaps [expr {$old_master ne $master}]
     $inst setPlacementStatus LOCKED
   }
 }
-utl::info FLW 861 "[llength $changed] cells added or resized."
+utl::info FLW 861 "[llength $reshaped] cells added or resized, $vt_swaps swapped to another Vt in place."
 # Databases from before the tree stage dropped the placement regions still carry them
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
@@ -68,37 +115,113 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets on those cells lose their wires and are routed again
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+# Nets to route again
+# A net is routed again when its pins changed (buffers, clones, pin swaps) or one of its cells was
+# added, reshaped or moved. Its old wires could otherwise touch a pin that now belongs to another net.
+set dirty [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net]} {
+    dict set dirty $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] old_master location orient
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]
+        && [routing_pins $old_master] eq [routing_pins [[$inst getMaster] getName]]} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] 1
     }
   }
 }
-utl::info FLW 862 "$rerouted nets to route again."
-global_route -end_incremental
+set unwired 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+utl::info FLW 862 "[dict size $dirty] nets to route again, $unwired of them lose their wires."
+
+# Guides for those nets from a global route of them alone, in a process of its own
+set ::env(ECO_PLACED_DB) $::env(RESULTS_DIR)/5_4_eco_placed.odb
+set ::env(ECO_NETS) $::env(RESULTS_DIR)/5_4_eco_nets.txt
+set ::env(ECO_GUIDES) $::env(RESULTS_DIR)/5_4_eco.guide
+set nets_file [open $::env(ECO_NETS) w]
+puts $nets_file [join [dict keys $dirty] "\n"]
+close $nets_file
+write_db $::env(ECO_PLACED_DB)
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] eco_guides.tcl] >@ stdout 2>@ stderr
+
+# The guide file also holds the other nets' guides as the database had them, and is read for the
+# changed nets only, since read_guides would replace every net's. Each box goes on its own layer,
+# as read_guides would store it.
+set guide_file [open $::env(ECO_GUIDES)]
+set tech [ord::get_db_tech]
+set guided 0
+set net NULL
+while {[gets $guide_file line] >= 0} {
+  set fields [split [string trim $line]]
+  if {[llength $fields] == 1 && $fields ni {( ) {}}} {
+    set net [$block findNet [lindex $fields 0]]
+    if {$net eq "NULL"} {
+      utl::error FLW 864 "Guide file names net [lindex $fields 0], which is not in the database."
+    }
+    if {![dict exists $dirty [$net getName]]} {
+      set net NULL
+      continue
+    }
+    $net clearGuides
+    incr guided
+  } elseif {[llength $fields] == 5 && $net ne "NULL"} {
+    lassign $fields x0 y0 x1 y1 layer_name
+    set layer [$tech findLayer $layer_name]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
+close $guide_file
+utl::info FLW 865 "Guides read for $guided nets."
+set unguided 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {[$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 866 "$unguided nets to route again have no guides."
+}
+
+# Detailed route
+# The router keeps every net that still has its wires through its first three passes and routes
+# only the others, then repairs what it finds in later passes. The passes are bounded, since
+# the detailed-route stage left some violations of its own that may not all clear.
+set ::eco_route_end_iteration 20
 
 # The incremental route can stop with DRT-1231 on a pin of a net that the repair did not touch. That
 # net then loses its wires as well and the route runs again, up to three times.
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    tee -variable route_log {
-      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 \
-        -top_routing_layer M7 -verbose 1
-    }
+    tee -variable ::route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -droute_end_iter $::eco_route_end_iteration -verbose 1]
   } error]
   if {!$failed} {
     break
   }
-  set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
+  set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $::route_log]
   if {$error ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
     error $error
   }
