@@ -356,7 +356,16 @@ until a clock tree exists. Area is the core outline and the design area
      - -49.9 (-108.2)
      - not run
      - not run
-     - 9,147 cells added or resized; incremental global route of 12,196 nets did not end in over an hour
+     - 9,147 cells added or resized; incremental global route of 12,196 nets took about 1 h 35 min in a second attempt (eco-2)
+   * - eco-2
+     - 4c99243
+     - the ECO stage (0842b3a) on route-4's routed database, with guides for the changed nets from their own route; stopped in its detailed route's first pass
+     - -48.4 after setup repair (-326.9 extracted), as eco-1
+     - not read
+     - not read
+     - 0 for the changed nets alone (22 s)
+     - not reached
+     - 6,685 cells added or reshaped, 2,462 Vt swaps in place, 12,548 nets with new guides
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -421,5 +430,7 @@ hops). The records:
   incremental global route that stops it.
 * ``route_5.rst``: the first two detailed-routing passes of grt-12, where it
   was stopped.
+* ``eco_2.rst``: guides for the ECO's changed nets from a global route of
+  their own, and why the stage then routes every net again.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

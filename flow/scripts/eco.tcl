@@ -61,7 +61,7 @@ repair_hold_with_delay_cells 5
 
 # Pin shapes on the routing layers
 # A swap to another Vt of the same cell changes only the implant layers, so the cell keeps its
-# place and its wires.
+# place and its nets keep their guides.
 proc routing_pins {master_name} {
   if {[info exists ::routing_pins_cache($master_name)]} {
     return $::routing_pins_cache($master_name)
@@ -115,9 +115,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets to route again
-# A net is routed again when its pins changed (buffers, clones, pin swaps) or one of its cells was
-# added, reshaped or moved. Its old wires could otherwise touch a pin that now belongs to another net.
+# Nets that need new guides
+# A net gets new guides when its pins changed (buffers, clones, pin swaps) or one of its cells was
+# added, reshaped or moved.
 set dirty [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -144,18 +144,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set unwired 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-utl::info FLW 862 "[dict size $dirty] nets to route again, $unwired of them lose their wires."
+utl::info FLW 862 "[dict size $dirty] nets need new guides."
 
-# Guides for those nets from a global route of them alone, in a process of its own
+# Guides for those nets from a global route of them alone, in a process of its own, which drops
+# every net's wires first
 set ::env(ECO_PLACED_DB) $::env(RESULTS_DIR)/5_4_eco_placed.odb
 set ::env(ECO_NETS) $::env(RESULTS_DIR)/5_4_eco_nets.txt
 set ::env(ECO_GUIDES) $::env(RESULTS_DIR)/5_4_eco.guide
@@ -178,7 +170,7 @@ while {[gets $guide_file line] >= 0} {
   if {[llength $fields] == 1 && $fields ni {( ) {}}} {
     set net [$block findNet [lindex $fields 0]]
     if {$net eq "NULL"} {
-      utl::error FLW 864 "Guide file names net [lindex $fields 0], which is not in the database."
+      utl::error FLW 864 "The guide file names net [lindex $fields 0], which is not in the database."
     }
     if {![dict exists $dirty [$net getName]]} {
       set net NULL
@@ -202,40 +194,24 @@ foreach name [dict keys $dirty] {
   }
 }
 if {$unguided > 0} {
-  utl::error FLW 866 "$unguided nets to route again have no guides."
+  utl::error FLW 866 "$unguided nets that needed new guides have none."
 }
 
 # Detailed route
-# The router keeps every net that still has its wires through its first three passes and routes
-# only the others, then repairs what it finds in later passes. The passes are bounded, since
-# the detailed-route stage left some violations of its own that may not all clear.
-set ::eco_route_end_iteration 20
-
-# The incremental route can stop with DRT-1231 on a pin of a net that the repair did not touch. That
-# net then loses its wires as well and the route runs again, up to three times.
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable ::route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-      -droute_end_iter $::eco_route_end_iteration -verbose 1]
-  } error]
-  if {!$failed} {
-    break
+# The router can keep the nets that still have their wires and route only the others for its first
+# three passes, but in eco-2 such a pass ran about three times slower than a pass from scratch at
+# the same thread count and needed as much memory. Every signal net is therefore routed again from
+# its guides, the changed nets' new ones and the others' from the global-route stage.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $::route_log]
-  if {$error ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
-    error $error
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "DRT-1231 names $pin, which is not a connected pin"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    utl::info FLW 863 "Route attempt $attempt: net [[$iterm getNet] getName] of $pin is routed again."
-  }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 867 "The ECO's detailed route left unrouted nets."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
