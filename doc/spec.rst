@@ -929,6 +929,19 @@ pushed new tree, hold and repair buffers up to 38 um away. Every
 cell keeps two sites free at either side in global placement and one in
 legalization, which leaves room for pin access on M2.
 
+The routed layout is repaired once more, in an ECO stage, on the parasitics
+extracted from it at both corners: slew and load first, then setup, then hold
+with delay cells. New cells and cells whose pins change shape are legalized
+with every other cell locked, and a swap to another Vt of the same cell keeps
+its place, since only the implant layers differ. Each net whose pins changed,
+or one of whose cells was added, reshaped or moved, gets new guides from a
+global route of those nets alone, in a process that first drops the detailed
+wires, because the global router counts every wire shape as a blockage and
+took over an hour and a half with them (run eco-1). The other nets keep their
+guides from the global-route stage, and the whole design is then routed again
+from the guides, because the detailed router's incremental mode ran about
+three times slower a pass than a route from scratch (run eco-2).
+
 
 Ordering models
 ===============

@@ -366,6 +366,24 @@ until a clock tree exists. Area is the core outline and the design area
      - 0 for the changed nets alone (22 s)
      - not reached
      - 6,685 cells added or reshaped, 2,462 Vt swaps in place, 12,548 nets with new guides
+   * - full-1
+     - 4c99243
+     - make from a clean checkout of commit 0ffd52b through the detailed route, then make signoff with ECO=0 (final stage and whole sign-off on the detailed route)
+     - -21.0 at global route after repair (-145.2 first route; -1.4 after the tree); -92.0 extracted after the detailed route
+     - -440 at global route; -31,751 extracted (the ECO stage's report; sign-off: 30.25 ns over 1,233 endpoints)
+     - -2.9 at global route; -2.1 at FF in sign-off, met at SS
+     - 0 after 12 extra iterations, 16.6 min
+     - 1,637 router violations after 11 passes (2 h 41 min, 14 threads); 113 DRC markers; 191 LVS shorts
+     - 16,819 um2 (57%) after fill; wire length 1,309,414 um (global), 1,139,162 um (detailed)
+   * - eco-3
+     - 4c99243
+     - the ECO stage (7b30322) on full-1's routed database, repair and guides only; its detailed route not run
+     - +0.001 (repair's last figure; -92.0 extracted before it)
+     - 0 (-31,751)
+     - +0.86 (-2.1)
+     - 0 for the changed nets alone (7 s)
+     - not reached
+     - 2,280 cells added or reshaped, 507 Vt swaps in place, 4,325 nets with new guides
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -432,5 +450,8 @@ hops). The records:
   was stopped.
 * ``eco_2.rst``: guides for the ECO's changed nets from a global route of
   their own, and why the stage then routes every net again.
+* ``full_1.rst``: the first make from a clean checkout through every stage
+  and the whole sign-off, and where its detailed route leaves its violations.
+* ``eco_3.rst``: the ECO stage's repair on full-1's routed layout.
 * ``own_checks.rst``: the project's own checks after layout and how each was
   seen to fail.

@@ -12,11 +12,11 @@ on ASAP7 for 1.125 GHz at the slow corner with OpenROAD-flow-scripts.
 
 ![Routed layout, one colour per unit](runs/route/phv_file_final.png)
 
-Routed layout of run route-4 (RTL of commit 4c99243, flow of commit 906f98b
-with the detailed-route and fill settings of the commit that records it): the
-bank row of eight back-to-back pairs with each pair's slice logic held beside
-it (blue), the metadata pair below it (green), the key crossbar (red) north of
-the row, and the two pass-through stages in bands at the north-west and
+Routed layout of run full-1 (RTL of commit 4c99243, flow of commit 0ffd52b):
+the bank row of eight back-to-back pairs with each pair's slice logic held
+beside it (blue), the metadata pair below it (green), the key crossbar (red)
+north of the row with the key window's side strips just above the pair
+columns, and the two pass-through stages in bands at the north-west and
 south-west edges (grey).
 
 ## Status
@@ -27,79 +27,56 @@ missed by 180 to 280 ps after placement: each slice now registers its update
 byte picks beside its macro (design review row 16, run record
 runs/place_5.rst). Cycle behaviour did not change.
 
-Route-4 is the first pass to a streamed layout and a whole sign-off run in both
-modes (runs/route_4.rst). It took route-2's global route, which had no repair
-after the tree, through 11 passes of detailed routing (478 violations left),
-fill, the final stage without the ECO stage, the GDS and the hand-off views.
-`signoff run` then passed lock, size, design, bench, coverage, mutants,
-equivalence, placement, macros, grid, antenna, power, corners, parasitics,
-constraints and goals, and failed timing, slew, clocks, IR drop, routing, DRC
-and LVS. Three more checks failed on the project's side and passed when run
-again on the same database after the fixes: structure and crossings, which
-lacked configuration entries for the lockup latches and the register-port
-handshake, and the gate-level simulations from all-ones flops, where the macro
-models flagged the power-up state at the first clock edge. All misses are in
-`signoff/pending` with their figures.
+Full-1 is the first run of the current flow from a clean checkout with an
+empty build folder through every stage (runs/full_1.rst): placement, the
+clock tree, global route with its repair, 11 passes of detailed routing, fill,
+the final stage and the GDS, then the whole sign-off and the own checks. It
+ran `make signoff ECO=0`, so the final stage took the detailed route as it
+stood; the ECO stage was being reworked beside it (runs eco-2 and eco-3).
+`signoff run` passed lock, size, design, placement, structure, grid, bench,
+coverage, crossings, equivalence, macros, parasitics, corners, RTL, power,
+gate-level simulation, constrained, exceptions, sdc, mutants and goals. IR
+drop now meets 3% (2.91% on VDD, 2.96% on VSS), so that check failed only on
+its stale pending row, which is removed. The record check failed because the
+figures moved from route-4's. Open are routing, DRC, LVS, slack, clocks and
+electrical, each in `signoff/pending` with its figure. The own checks passed:
+scan shift through all 16 chains, the four-state simulation, and the layout
+figures (SLVT 1.57%, hold buffers 4.81% of cell area).
 
-Since route-4 the flow has changed in ways that have not yet been routed in
-detail, so the routed figures below are route-4's (commit e28252c for its
-record). The metadata pair sits 6 um above the core's south edge (grt-6), the
-M7 to M9 straps are every 10.8 um, and sign-off reads the macros with the
-specification's 4 mW alone. Placement keeps each bank pair's lane match in a
-strip above the pair (place-6) and the departure output register, its clock
-gate and the gates in front of the gate's enable in a band at the east edge
-beside the `hdr_out` pins (place-8), and the departure control and the key
-window's side logic in regions of their own (place-9). The tree stage splits clock gates whose
-registers spread wide (cts-10), removes the placement regions once the gates
-are split, because the detailed placer pushed every new buffer out of each
-region whose group it was not in, and aligns the port registers to the
-registers' mean arrival (cts-9). Global routing routes the clock nets alone
-first, in a process of their own, and the repair at global route times the
-full route with the clock nets' parasitics from that route, whose guides the
-detailed router then follows (grt-11). In a full route the router had detoured
-the tree's top nets round the congestion over the bank row, which gave 729 to
-938 ps of clock skew (grt-8, grt-10).
-
-The current flow has been run through the tree stage (cts-14, on placement
-place-9c) and, one placement earlier, through the repair at global route
-(grt-12, on place-8b). Place-9c also holds the departure control in a box
-beside the metadata column and the key window's side flop with its
-multiplexers in strips over the pair columns, and its worst placed slack is
--26.2 ps (TNS -707 ps, on the update's byte picks), within the placed target
-of about -45 ps again. After the tree the worst setup slack is -1.4 ps (TNS
--2.6 ps) and hold passes (+4.6 ps), with 205.2 ps of setup skew (cts-14). On
-place-8b, grt-12 routed globally with no overflow and left -120.1 ps (TNS
--4.1 ns) on the key register after its repair, which had reached -40.5 ps
-before the legalization and incremental route that followed it. Route-5, the
-detailed route of grt-12, had finished two passes with 48,274 and 16,803
-violations (route-2: 54,230 and 24,357) when it was stopped unfinished. The ECO
-stage has not yet completed a run: on route-4's database it repaired setup on
-extracted parasitics from -326.9 to -48.4 ps before legalization, and its
-incremental global route had not ended after an hour (eco-1). These figures
-come from the records of commit fd45f9e.
+The flow met the clock up to global route: -1.4 ps setup and +4.6 ps hold
+after the tree, and -21.0 ps (TNS -0.44 ns) and -2.9 ps hold after the repair
+at global route, with no overflow. The detailed route then left 1,637
+violations, 1,437 of them in the key window's side strips just above the row
+(place-9), where 640 multiplexers sit under the read words that cross to the
+key crossbar, and the extracted layout misses setup by 92.0 ps on the window
+side flop's paths to the key register. On that layout the ECO stage's repair
+meets setup (+0.001 ps) and hold (+0.86 ps) before its own route (eco-3),
+which has not yet run: the stage now routes the design again from its guides,
+about as long as the detailed-route stage. These figures come from the
+records of commit FIGURES_COMMIT.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -326.9 ps routed and extracted, without repair after the tree (TNS -146.6 ns); current flow: -26.2 ps placed (place-9c), -1.4 ps after the tree's repair (cts-14), -120.1 ps after repair at global route (TNS -4.1 ns, grt-12 on place-8b) | route-4, place-9, cts-14, grt-12 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -92.0 ps routed and extracted (TNS -30.3 ns, 1,233 endpoints); -21.0 ps at global route; ECO repair +0.001 ps before its route | full-1, eco-3 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
-| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | route-4 |
-| Hold | no negative slack at any corner | -108.2 ps (SS), -65.3 ps (FF); +4.6 ps (SS) after the tree (cts-14); -23.8 ps (SS) at global route on the macros' write-data pins (grt-12) | route-4, cts-14, grt-12 |
-| Max transition | 100 ps | 8,345 pins over at SS, worst 670.8 ps | route-4 |
-| Clock at port registers | within 44.4 ps of the mean (sign-off) | 153.5 ps at SS routed; 26.5 ps (SS) and 34.8 ps (FF) after the tree, estimated | route-4, grt-8 |
-| Clock-pin slew | 60 ps at TT (sign-off) | 229.6 ps, 275 pins routed; 52.4 ps after the tree, estimated | route-4, cts-9 |
-| SLVT share | at most 25% of cells | 1.79% (1,594 of 89,266) | route-4 |
-| Hold buffers | under 10% of cell area | 6.86% | route-4 |
-| Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 220.75 x 139.86 um die, 45.9% at the start, 58.2% routed | route-4 |
-| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes; sign-off routing finds no wire above M7 | route-4 |
-| Routing, DRC, LVS | clean | 478 router violations, 9 DRC markers, 74 LVS shorts | route-4 |
-| Static IR drop | at most 3% per rail, 4 mW per macro | 4.54% (VDD), 3.79% (VSS) with 4 mW a macro; 8.56% in the whole run, which counted 10.2 mW a macro | route-4 |
-| Power | workload activity | 124.4 mW with 4 mW a macro (235.9 mW in the whole run, with the macros' own Liberty power added) | route-4 |
+| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | full-1 |
+| Hold | no negative slack at any corner | -2.1 ps at FF (3 endpoints), met at SS | full-1 |
+| Max transition | 100 ps | 5,594 pins over at SS, worst 288.3 ps | full-1 |
+| Clock at port registers | within 44.4 ps of the mean (sign-off) | 52.4 ps at SS (5 of 4,320 registers over), 54.2 ps at FF | full-1 |
+| Clock-pin slew | 60 ps at TT (sign-off) | passes | full-1 |
+| SLVT share | at most 25% of cells | 1.57% (1,356 of 86,320) | full-1 |
+| Hold buffers | under 10% of cell area | 4.81% (6,536 cells, 563.4 of 11,719.1 um2) | full-1 |
+| Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 220.75 x 139.86 um die, 45.9% at the start, 57.3% routed | full-1 |
+| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes; sign-off routing finds no wire above M7 | full-1 |
+| Routing, DRC, LVS | clean | 1,637 router violations, 113 DRC markers, 191 LVS shorts | full-1 |
+| Static IR drop | at most 3% per rail, 4 mW per macro | 2.91% (VDD), 2.96% (VSS) | full-1 |
+| Power | workload activity | 122.8 mW with 4 mW a macro | full-1 |
 | Throughput | one packet every 12 cycles | 10.65 cycles per packet (bench workload) | bench |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 only when the match unit breaks its rule (see the specification, section Pipeline) | bench |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
-| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | route-4 |
-| Size | about 50,000 cells (estimate) | 58,837 cells synthesized at the 48-slot window | route-4 |
-| Bench | self-checking, mutants, coverage | bench, mutants and coverage pass (100% of lines and branches); on the final netlist every test passes from random flop states | route-4 |
+| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | full-1 |
+| Size | about 50,000 cells (estimate) | 58,837 cells synthesized at the 48-slot window, 86,320 after layout | full-1 |
+| Bench | self-checking, mutants, coverage | bench, mutants, coverage and gate-level simulation pass | full-1 |
 
 Open items are listed in `signoff/pending`. Known weaknesses:
 
@@ -119,33 +96,47 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   the macros' write pins short, so the macros' 50 ps hold time now needs
   delay cells there. Hold repair after the tree keeps 50 ps of setup slack
   and leaves about 30 ps of hold at those pins to the ECO stage.
-- Detailed routing of route-2's global route takes 2 h 20 min with 14 threads
-  to reach 478 violations (11 passes) and, at eight threads, about six hours
-  to reach 16. Its later passes use about two cores, because their violations
-  gather at the two mouths beside the metadata column. More global-route
-  reserve there (grt-5) only overflowed, so the floorplan now leaves room at
-  the mouths (grt-6); that floorplan has not reached detailed routing.
+- Detailed routing takes 2 h 41 min with 14 threads and 36 GB for 11 passes
+  (full-1), and leaves 1,637 violations, 1,437 of them in the key window's
+  side strips just above the row, where 1,425 cells sit in strips 2.8 um tall
+  under the read words that cross to the key crossbar. The strips were sized
+  at three times their cells' area for placement (place-9); how much room
+  the router needs there has not been tried. The mouths beside the metadata
+  column, where route-4's violations were, are now clean.
 - The stock repair at global route ends with an incremental route that did
   not end in two hours (route-3), and routing the whole design again after
   the repair undid it (grt-6). The flow's hook keeps the first route and
   routes only the repaired cells' nets again, which takes minutes (grt-11,
   grt-12). Setup lost 80 to 100 ps between the end of the setup repair and the
-  incremental route after its legalization, where a few new or resized cells
-  still move up to 20 um (grt-12); which move costs it has not been traced.
+  incremental route after its legalization (grt-12), and 19.5 ps in full-1,
+  where the repair's cells moved 6.9 um at most; which move costs it has not
+  been traced.
   Hold repair on global-route parasitics moved at six seconds a move, so hold
   is repaired after the tree and in the ECO stage only.
-- The key register paths (bank read words to `key_xbar/key_data_reg`) swing
-  by tens of picoseconds between placements and are the worst after the
-  repair at global route in grt-12 (-120.1 ps); not traced.
+- The key register paths swing by tens of picoseconds between placements and
+  routes. After full-1's detailed route the worst setup path runs from the
+  key window's side flop to the key register (-92.0 ps), 71 ps worse than at
+  global route; the loss between the two routes has not been traced.
 - The clock nets' guides from their own route are handed to the detailed
   router although the signal nets were routed without them, so the clock
   wires add demand that the global route did not see (41,743 um against
-  1,425,083 um in grt-12). Whether that costs detailed-routing violations is
-  seen in route-5.
+  1,425,083 um in grt-12). Full-1's detailed-routing violations lie in the
+  key window's side strips, not along the tree, but no route without the
+  clock guides was made to compare.
 - The hand-off views (GDS, abstract LEF, netlist, a timing view at each
   corner, SPEF and both modes' SDC) were written from route-4 by the commands
-  of `make handoff`, called directly; the target itself has not run. The ECO
-  stage has not been run, since route-4 is too far from timing closure for it.
+  of `make handoff`, called directly; the target itself has not run, and no
+  views were written from full-1.
+- The ECO stage has repaired a routed layout of the current flow (eco-3) but
+  its own detailed route has not run. Because the router's incremental mode
+  was slower a pass than a route from scratch (eco-2), the stage routes the
+  whole design again from its guides, which takes about as long as the
+  detailed-route stage. `make signoff` runs it by default; full-1 was run
+  with `ECO=0`.
+- Repairs leave clock nets alone, so the inputs of the tree's leaf buffers
+  stay over the 100 ps slew limit (clkbuf_leaf_27_clk_regs/A at 243.4 ps at
+  FF in full-1). The tree's branch nets to those buffers need shorter wires
+  or more buffers in the tree stage; not yet tried.
 - Sign-off adds the power given for a macro to what the macro's Liberty view
   states (6.2 mW at the workload's activity for these fake macros). Sign-off
   therefore reads the macros' timing from copies of the kit's views without
@@ -158,12 +149,13 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   own, and several gates clock registers all over the core (each beat entry
   of the arrival buffer 552 registers), so the tree stage aligns the port
   registers afterwards (`flow/scripts/port_skew.tcl`). That costs setup at
-  the big gates' enables. Whether the alignment survives routing has not been
-  seen, since no aligned tree has been routed.
+  the big gates' enables. After routing, 5 of the 4,320 port registers are
+  over at SS (52.4 ps) and 27 at FF (54.2 ps), against 1,236 in route-4
+  (full-1).
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
-  and M3. It needed 16 extra iterations and 14 minutes in grt-12 (23 and 60
-  minutes in grt-8), with the overflow above the metadata pair and over the
-  key crossbar.
+  and M3. It needed 12 extra iterations and 16.6 minutes in full-1 (16 and 14
+  minutes in grt-12, 23 and 60 in grt-8), with the overflow above the
+  metadata pair and over the key crossbar.
 - `phv_bank_slice` and `phv_meta_slice` repeat their lane-merge instance and
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
@@ -214,6 +206,8 @@ beside the flow through placement, then the floorplan check and
 `signoff run --early` on the placed database. `make model` runs the ordering
 models (outside CI). `make signoff` builds the layout to GDS and runs the
 whole sign-off and the own checks (scan shift, four-state simulation, layout
-figures). `make handoff` writes the views for the top (GDS, abstract LEF,
+figures); it takes about five hours on 15 cores and 36 GB, most of it in
+detailed routing, and about as long again for the ECO stage, which
+`ECO=0` leaves out. `make handoff` writes the views for the top (GDS, abstract LEF,
 netlist, a Liberty timing view at each corner, SPEF and both modes' SDC) into
 `build/flow/handoff`.
