@@ -53,7 +53,7 @@ side flop's paths to the key register. On that layout the ECO stage's repair
 meets setup (+0.001 ps) and hold (+0.86 ps) before its own route (eco-3),
 which has not yet run: the stage now routes the design again from its guides,
 about as long as the detailed-route stage. These figures come from the
-records of commit FIGURES_COMMIT.
+records of commit 3c5cf46.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
