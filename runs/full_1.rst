@@ -201,3 +201,8 @@ Findings
   placement but crowd the router: 88% of the violations lie in them.
 * Not run: the ECO stage's detailed route and a final stage and sign-off on
   its result, and the hand-off views of this layout.
+
+The recorded figures (``runs/signoff.csv``) were renewed afterwards by
+``signoff run --record`` with the checks that give them (size, placement,
+exceptions, slack, power and routing) on the same layout; the whole run's
+record check therefore predates that file.
