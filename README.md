@@ -38,7 +38,8 @@ coverage, crossings, equivalence, macros, parasitics, corners, RTL, power,
 gate-level simulation, constrained, exceptions, sdc, mutants and goals. IR
 drop now meets 3% (2.91% on VDD, 2.96% on VSS), so that check failed only on
 its stale pending row, which is removed. The record check failed because the
-figures moved from route-4's. Open are routing, DRC, LVS, slack, clocks and
+figures moved from route-4's; `runs/signoff.csv` has since been renewed from
+full-1's layout with `signoff run --record`. Open are routing, DRC, LVS, slack, clocks and
 electrical, each in `signoff/pending` with its figure. The own checks passed:
 scan shift through all 16 chains, the four-state simulation, and the layout
 figures (SLVT 1.57%, hold buffers 4.81% of cell area).
