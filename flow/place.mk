@@ -16,6 +16,16 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # without them the key crossbar missed by 298 ps after placement.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.30
 
+# Step size
+# Global placement diverged near its end in full-2 and full-4 (GPL-0324), when the regions reached
+# their overflow target one after another and the rest of the block's wire grew by a fifth in 10 to
+# 20 iterations. It then went back to its snapshot of least wire: full-2 to overflow 0.116, full-4 to
+# 0.194, which legalization spread over 98,850 um of displacement (41,717 um in full-2), and full-4's
+# global route ended with 109 overflowed gcells. With the step coefficient's upper bound at 1.03 in
+# place of the flow's 1.05 the same netlist converged to overflow 0.0985 at iteration 779 without a
+# divergence, and legalization moved cells 34,403 um in all (trial gp-a).
+export MAX_PLACE_STEP_COEF = 1.03
+
 # Padding
 # The first detailed route ended its first pass with 99,007 violations, most of them end-of-line
 # keep-outs and shorts on M2 between the pin accesses of abutting cells, so every cell keeps one
