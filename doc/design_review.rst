@@ -215,7 +215,8 @@ with the runs and are not repeated here.
        extraction stage come from flops. Copies of the window side register
        and a split select decode were tried and withdrawn (global placement
        diverged, or the crossbar lost timing).
-     - route-loss-1, full-3
+     - route-loss-1, full-3, full-5 (setup -27.9 ps after the global
+       route's repair and -45.8 ps extracted, a loss of 18 ps; still open)
    * - 20
      - 3,454 pins over 100 ps of slew at SS after the route (full-2r), the
        worst on the ``key_data`` outputs behind registers up to 90 um from
@@ -225,7 +226,7 @@ with the runs and are not repeated here.
        90 ps at global route, the output registers of the request and update
        groups and the key's control sit in a band under their pins, and the
        wire capacitance of the global route's repair is the extraction's.
-     - full-3
+     - full-3, full-5 (895 pins at SS without the ECO stage; still open)
    * - 21
      - Departure's ``out_valid`` and ``out_sop`` at the south-east corner were
        clocked 58 ps after the port registers' mean at SS, with no earlier
@@ -233,13 +234,14 @@ with the runs and are not repeated here.
      - medium
      - A late port register with no earlier tap near it gets a clock buffer
        of its own, fed from an earlier tap up to 120 um away.
-     - full-3
+     - full-3, full-5 (``out_valid`` within the limit; three key table
+       registers in the north band 0.43 ps over; still open)
    * - 22
      - The detailed route stopped after 11 passes with 15 violations, one a
        short that LVS then found.
      - medium
      - The router runs to 30 passes.
-     - full-3
+     - full-5 (no violations after 22 passes; routing, LVS and DRC pass)
    * - 23
      - The ECO stage's repair timed the nets that it added or changed with
        no wire (EST-0027): -10.3 ps on its own view, -75.1 ps at sign-off.
@@ -255,7 +257,8 @@ with the runs and are not repeated here.
      - high
      - The tree stage's last slew repair aims at 80 ps. Each full run's
        record counts both (``make b0-room``).
-     - full-3
+     - full-3, full-5 (49 endpoints under 5 ps and 11,975 pins between 80
+       and 100 ps: the room is still not there; open)
    * - 25
      - The ports document let a request in at the second edge after an
        extraction was held, where the specification and the RTL keep both
@@ -304,6 +307,18 @@ with the runs and are not repeated here.
      - Both rules are worded by the request cycle's residency and by the
        update stage's writes.
      - none (documentation)
+   * - 31
+     - Global placement diverged at its end in full-2 and full-4, when the
+       placement regions reached their overflow target one after another, and
+       went back to a snapshot: full-4's at overflow 0.194, which legalization
+       spread into clumps that the global route could not clear (109
+       overflowed gcells).
+     - high
+     - The placer's step coefficient is bounded at 1.03 instead of 1.05, and
+       the same netlist converged without a divergence (trial gp-a). The
+       north band's removal alone avoided it too (gp-b), with more wire and
+       worse timing after the global route.
+     - full-5 (global route without overflow, router clean)
 
 The budgets were also recomputed and close: the outline (about 195 by
 122 um), the bank row (187.8 um of the width), the north pins (882) and the

@@ -519,6 +519,24 @@ until a clock tree exists. Area is the core outline and the design area
      - 0 for every net (1 min 53 s)
      - 603 router violations after 11 passes (58 min, 12 threads); sign-off -34.5 ps (332 endpoints, 3.16 ns), 222 slew pins at SS, 58 LVS shorts, DRC markers beyond the stock classes
      - 3,305 nets changed; 1,966 cells added or reshaped
+   * - gp-a, gp-b, gp-c
+     - 5c008dd
+     - global placement and legalization from full-4's floorplan, one change each: step bound 1.03, no north band, routability mode off
+     - -23.0 / -7.3 after the tree stage (gp-a, gp-b); gp-c not continued
+     - not read
+     - not read
+     - none in the first global route (gp-a 1,354,130 um, gp-b 1,378,331 um)
+     - not run
+     - 968,763 / 979,172 / 1,044,190 um after detailed placement; all three converged without a divergence
+   * - full-5
+     - 5c008dd
+     - the flow of 7288b5f from full-4's floorplan to GDS, whole sign-off without the ECO stage, own checks
+     - -27.9 after the global route's repair; -45.8 extracted and at sign-off (671 endpoints)
+     - -8,109 at sign-off
+     - -8.0 at FF (9 endpoints), -3.1 at TT
+     - none; router clean after 22 passes (75 min, 14 threads)
+     - LVS clean, DRC passes; 895 slew pins at SS; port skew 44.87 ps (3 registers over)
+     - 89,986 cells; 17,026 um2 (58%) at the tree stage
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -614,3 +632,6 @@ hops). The records:
   the 3% and 2% budgets, B0's sign-off, and the reworked ECO's repair (b0-2).
 * ``full_4.rst``: three global placements side by side, the compact one
   taken through the tree stage, and the global route that ended congested.
+* ``full_5.rst``: the placer's divergence and the three placements that
+  traced it, the step bound, and full-5 from placement to sign-off: the
+  first route without violations, LVS and DRC clean.
