@@ -54,8 +54,9 @@ $(B0_RESULTS)/5_4_eco_repaired.odb: $(B0_RESULTS)/5_3_fillcell.odb $(B0_RESULTS)
 	$(ORFS_B0) NUM_CORES=$(B0_CORES) $(B0_ECO_SETTINGS) run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_repair
 
+# B0's route keeps the unchanged nets' wires, the clock tree's among them, which are frozen.
 $(B0_RESULTS)/5_4_eco.odb: $(B0_RESULTS)/5_4_eco_repaired.odb
-	$(ORFS_B0) NUM_CORES=$(B0_ECO_CORES) ECO_STEP=route run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl \
+	$(ORFS_B0) NUM_CORES=$(B0_ECO_CORES) ECO_STEP=route ECO_ROUTE_WIRES=changed run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_route
 
 $(B0_RESULTS)/5_route.odb: $(B0_RESULTS)/5_4_eco.odb
