@@ -10,9 +10,9 @@ profiles load over an asynchronous register port, and the memory crossbar's
 384-bit request bus passes through in two register stages. The block is built
 on ASAP7 for 1.125 GHz at the slow corner with OpenROAD-flow-scripts.
 
-![Routed layout, one colour per unit](runs/route/phv_file_final.png)
+![Routed layout, one colour per unit](runs/route/full_5_final.png)
 
-Routed layout of run full-2r (RTL of commit 4c99243, flow of commit 27e0b03):
+Routed layout of run full-5 (RTL of commit 5c008dd, flow of commit 7288b5f):
 the bank row of eight back-to-back pairs with each pair's slice logic beside
 it (blue), the metadata pair below it (green), the key crossbar (red) at the
 north, the departure logic (orange) between the crossbar and the row and in
@@ -22,23 +22,44 @@ north-west and south-west edges (grey).
 
 ## Status
 
-The design is **not signed off**. The best routed layout is still run
-full-2r's (RTL of commit 4c99243, flow of commit 27e0b03), and every layout
-figure in the table below comes from it unless the table says otherwise.
+The design is **not signed off**. The best routed layout is run full-5's
+(RTL of commit 5c008dd, unchanged since; flow of commit 7288b5f, whose later
+commits change only the ECO stage, which is off by default, and the B0
+variant), and every layout figure in the table below comes from it unless
+the table says otherwise. `make signoff` on the current commit builds the
+same layout.
 
-Since full-2r the RTL has changed three times, each for a requirement that
-the design missed (design review rows 18, 19, 26 and 28):
+Full-5's sign-off (runs/full_5.rst) passes routing, LVS and DRC for the
+first time. What is open: setup at SS (-45.8 ps, 671 endpoints, on the key
+window's select tree into the key register), hold by 8.0 ps at FF on 9
+header-input endpoints, 895 pins over the 100 ps transition limit at SS,
+the port-register skew by 0.43 ps on three key table registers, the key
+latency, the record of figures, and the B0 stepping.
 
-- The gate enables of the update register, the slices' byte picks and the
-  extraction stage come from flops instead of the request pins.
-- The departure override drops `ext_ready` only in a cycle in which an
-  extraction is accepted, and the arrival override drops `upd_ready` only
-  when an update is accepted, so neither costs the match unit a request when
-  the port is free anyway. With extractions offered in two cycles of three
-  the bench measures 12.00 cycles per packet, the required rate with no
-  margin (12.43 before, on a shorter window).
-- The core logic resets one edge after the port flops, so no transfer is
-  accepted at an edge where the core resets.
+What changed since full-2r, the previous best layout:
+
+- Global placement diverged at its end in every earlier run and went back to
+  an earlier snapshot, which legalization spread into clumps (full-4: 109
+  overflowed gcells in global route). With the placer's step coefficient
+  bounded at 1.03 it converges (trial placements gp-a to gp-c), and full-5's
+  global route had no overflow.
+- The router runs until it is clean: no violation after 22 passes (75 min at
+  14 threads) in full-5, against 15 left after 11 passes in full-2.
+- The global route's repair times wires with capacitance fitted to the
+  extraction (route-loss-1), and full-5 lost 18 ps of setup between global
+  route and extraction, against 63.5 ps in full-2.
+- Slew repair aims at 80 ps from the tree stage's last repair on and at 90 ps
+  at global route; the output registers of the request and update groups sit
+  under their pins; a late port register with no earlier tree tap near it
+  gets a clock buffer of its own; the clock gates form tree clusters of 2.
+- RTL, each for a requirement that the design missed (design review rows 18,
+  19, 26 and 28): the gate enables of the update register, the slices' byte
+  picks and the extraction stage come from flops; the departure override
+  drops `ext_ready` only in a cycle in which an extraction is accepted and
+  the arrival override drops `upd_ready` only when an update is accepted
+  (12.00 cycles per packet with extractions offered in two cycles of three,
+  the required rate with no margin); the core resets one edge after the port
+  flops.
 
 The key latency is still 6 cycles in one case (an update of a context one
 edge after an extraction of it), which the requirements do not allow. The
@@ -46,66 +67,46 @@ run that shows it stands apart from the sign-off bench (`make key-latency`),
 because sign-off's mutants need every bench run to pass, and it is listed in
 `signoff/pending`.
 
-The flow has changed too (run full-3, runs/full_3.rst): the global route's
-repair times wires with capacitance fitted to full-2r's extraction, which
-brings its figures within a few percent of sign-off's (route-loss-1); slew
-repair aims at 80 ps from the tree stage's last repair on and at 90 ps at
-global route; the output registers of the request and update groups sit
-under their pins; a late port register with no earlier tree tap near it gets
-a clock buffer of its own; the clock gates form tree clusters of 2; and the
-router runs to 30 passes. Full-3 took these with the new RTL through global
-route and lost the timing there (-294.8 ps after the repair, TNS -35.8 ns),
-because global placement spread the cells over the whole outline (983,669 um
-of wire after the placement repair against 843,707 um in full-2) and the
-repair's new cells then legalized far from where it had placed them. It was
-stopped in the detailed route. Full-4 (runs/full_4.rst), from commit 5c008dd,
-got a compact placement (858,566 um), but its global route ended with 109
-gcells over capacity: every run of this round's flow routed 18 to 24% more
-wire than full-2, which is not yet traced to one of the flow changes.
-
-The ECO stage now times the nets that it adds or changes with estimated
-wires beside the other nets' extraction, and its route keeps the unchanged
-nets' wires (run eco-7, runs/eco_7.rst). On full-2r's routed layout its own
-extraction after the route reads -35.5 ps of setup (TNS -3.44 ns), and
-sign-off on the result read -34.5 ps (332 endpoints), hold met at every
-corner and 222 pins over the slew limit at SS, against -82.3 ps and 3,454
-pins before it. Its route left 603 violations, which sign-off sees as 58 LVS
-shorts and DRC markers beyond the stock classes, so the stage stays off by
-default (`ECO=1` runs it) until its route ends clean.
-
-`make signoff` on the current commit is expected to stop in global route, as
-full-4 did; the best routed layouts are full-2r's (flow of commit 27e0b03)
-and eco-7's (the ECO stage of commit 6a93ac9 on full-2r's route).
+The ECO stage (`ECO=1`) times the nets that it adds or changes with
+estimated wires beside the other nets' extraction. On full-2r its own
+extraction after the route read within 1 ps of sign-off (eco-7, -34.5 ps
+against -82.3 ps before it), but its route, which kept the unchanged nets'
+wires, left 603 violations; on full-5's route the same kind of route fell
+only to 1,013 violations in 10 passes. The stage's route now routes every
+net again from a fresh global route (commit 512af98); no sign-off has read
+its result yet, so the stage stays off by default.
 
 The B0 stepping's stage (`make b0-repair`, then `make b0-eco` and `make
 signoff-b0`, runs/b0_1.rst) runs on the same ECO script with B0's own
-constraints. On full-2r it needed 6.66% new instances against the 3%
-allowed, most of them slew buffers, and B0 is not signed off either.
+constraints. It has been run only on full-2r, where it needed 6.66% new
+instances against the 3% allowed, most of them slew buffers. Full-5 still
+has 11,975 pins between 80 and 100 ps at SS (`make b0-room`), so A0 does not
+yet leave B0 the room, and B0 is not signed off either.
 
-The figures below come from runs full-2r and eco-7 as the last column names them, or from the bench on the current commit's RTL.
+The figures below come from run full-5 unless the last column names another run, or from the bench on the current commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -82.3 ps routed and extracted (TNS -5.43 ns, 480 of 24,287 endpoints); after the ECO stage -34.5 ps (TNS -3.16 ns, 332 endpoints), the update gate's enable from `upd_valid` | full-2r, eco-7 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -45.8 ps routed and extracted (TNS -8.11 ns, 671 of 24,295 endpoints), key window select register to key register; full-2r -82.3 ps | full-5 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
-| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | full-2r |
-| Hold | no negative slack at any corner | met, +0.13 ps at FF; met at every corner after the ECO stage | full-2r, eco-7 |
-| Max transition | 100 ps | 3,454 pins over at SS, worst 164.7 ps; 222 after the ECO stage, worst 250.5 ps | full-2r, eco-7 |
-| Clock at port registers | within 44.4 ps of the mean (sign-off) | 57.9 ps at SS, 46.2 ps at TT (2 of 4,320 registers over), met at FF; 56.4 and 45.1 ps after the ECO stage | full-2r, eco-7 |
-| Clock-pin slew | 60 ps at TT (sign-off) | 54.2 ps | full-2r |
-| SLVT share | at most 25% of cells | 1.42% (1,189 of 83,768) | full-2r |
-| Hold buffers | under 10% of cell area | 3.27% (4,322 cells, 375.6 of 11,492.1 um2) | full-2r |
-| Outline | 1.6:1, 46% starting utilization | 216.43 x 135.54 um core (1.597), 220.75 x 139.86 um die, 45.9% at the start, 56.6% routed | full-2r |
-| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes; sign-off routing finds no wire above M7 | full-2r |
-| Routing, DRC, LVS | clean | 15 router violations, no DRC marker beyond the stock classes (65 of 322 windows), 1 LVS short; after the ECO stage 603 router violations, 58 LVS shorts and M4 markers beyond the stock classes | full-2r, eco-7 |
-| Static IR drop | at most 3% per rail, 4 mW per macro | 2.29% (VDD), 2.23% (VSS) | full-2r |
-| Power | workload activity | 121.9 mW with 4 mW a macro | full-2r |
+| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | full-5 |
+| Hold | no negative slack at any corner | -8.0 ps at FF (9 endpoints), -3.1 ps at TT (1), on header inputs; met at SS | full-5 |
+| Max transition | 100 ps | 895 pins over at SS (154 TT, 129 FF), worst 347.6 ps | full-5 |
+| Clock at port registers | within 44.4 ps of the mean (sign-off) | 44.87 ps at SS (3 of 4,324 registers over, key table registers), met at TT and FF | full-5 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 45.8 ps | full-5 |
+| SLVT share | at most 25% of cells | 2.74% (2,468 of 89,986) | full-5 |
+| Hold buffers | under 10% of cell area | 4.29% (6,033 cells, 521.5 of 12,150.4 um2) | full-5 |
+| Outline | 1.6:1, 46% starting utilization, die at most 31,500 um2 | 216.54 x 135.54 um core (1.598), 220.86 x 139.86 um die (30,889 um2 against the 31,500 um2 goal), 58.8% routed | full-5 |
+| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes; sign-off routing passes | full-5 |
+| Routing, DRC, LVS | clean | no router violation after 22 passes; DRC passes; LVS passes | full-5 |
+| Static IR drop | at most 3% per rail, 4 mW per macro | 2.74% at worst | full-5 |
+| Power | workload activity | 132.4 mW with 4 mW a macro | full-5 |
 | Throughput | one packet every 12 cycles | 10.31 cycles per packet (bench workload); 12.00 with extractions offered in two cycles of three | bench, RTL of the current commit |
-| Extraction request to key | at most 5 cycles | 5 cycles; 6 for an extraction accepted with an update of its context one edge after an extraction of that context | bench, make key-latency |
+| Extraction request to key | at most 5 cycles | 5 cycles; 6 for an extraction accepted with an update of its context one edge after an extraction of that context (138 of 968 keys in that run) | bench, make key-latency |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
-| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | full-2r |
-| Size | about 50,000 cells (estimate) | 58,837 cells synthesized at the 48-slot window, 83,768 after layout | full-2r |
-| Bench | self-checking, mutants, coverage | bench, mutants, coverage and gate-level simulation pass | full-2r |
+| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | full-5 |
+| Size | about 50,000 cells (estimate) | 89,986 cells after layout | full-5 |
+| Bench | self-checking, mutants, coverage | bench, mutants, coverage and gate-level simulation pass | full-5 |
 
 Open items are listed in `signoff/pending`. Known weaknesses:
 
@@ -127,22 +128,28 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   merge were all caught (30 of 30, 20 of 20).
 - Registering the byte picks in each slice made the paths from those flops to
   the macros' write pins short, so the macros' 50 ps hold time needs delay
-  cells there. Hold repair after the tree keeps 50 ps of setup slack, and in
-  full-2r hold is met at every corner by only 0.13 ps at FF.
-- The detailed route (41 min at 14 threads, 35 GB at its peak in full-2)
-  needs the machine alone. In full-2 the ECO stage's route was killed for
-  memory at 35 GB when two other runs had been started beside it.
+  cells there. Hold repair after the tree keeps 50 ps of setup slack. In
+  full-2r hold was met at every corner by only 0.13 ps at FF, and in full-5
+  it misses by 8.0 ps at FF on 9 header inputs, since nothing repairs hold
+  after the tree stage while the ECO stage is off.
+- The tree stage's second hold repair and its legalization cost 31 to 38 ps
+  of setup on the macros' write data (full-4, trial s12-1).
+- The detailed route (75 min at 14 threads, 36.9 GB at its peak in full-5)
+  needs the machine alone. The ECO stage's route was killed for memory twice
+  when other runs had been started beside it (full-2, and beside full-5's
+  sign-off).
 - Setup is lost between the global and the detailed route: full-2's worst
   path, from the key window's select register to the key register, went from
   -18.8 ps at global route to -82.3 ps extracted (full-1: 71 ps). Its cause
   was the platform's wire capacitance, 13% below the extraction (20% in the
   crossbar), and the global route's repair now uses capacitance fitted to
-  full-2r's extraction (route-loss-1); no routed layout has it yet.
-- On full-2r's layout the ECO stage's worst path stays on the enable of one
-  copy of the update's clock gate, reached from the `upd_valid` pin, whose
-  gate clock arrives about 145 ps before the port registers' (eco-7). The RTL
-  of the current commit drives that enable from a flop, which no routed
-  layout has yet.
+  full-2r's extraction (route-loss-1). Full-5 lost 18 ps (-27.9 to -45.8 ps),
+  on the same select paths, whose buffer tree after the register is nine
+  buffers deep.
+- On full-2r's layout the ECO stage's worst path stayed on the enable of one
+  copy of the update's clock gate, reached from the `upd_valid` pin (eco-7).
+  The RTL now drives that enable from a flop, and it is not among full-5's
+  worst paths.
 - The ECO stage's repair scales its estimate of the new nets' wire
   capacitance by 1.45, a ratio taken from one earlier run (eco-6), and new
   misses of about -33 ps appeared after its route on long byte-pick nets.
@@ -160,12 +167,11 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 - The global placer holds a placement group only to its region's bounding
   box, so 356 of the key window's 1,283 side cells lie between its eight
   strips (full-2). The floorplan check counts them and passes.
-- Slew is over 100 ps on 3,454 pins at SS in full-2r, the worst on the
-  `key_data` outputs and the placement repair's buffers. The repairs after
-  the detailed route are the ECO stage's, which is off. With leaf clusters of
-  8 the tree's own inputs pass at TT (54.2 ps). The clock gates' trees are
-  now built in clusters of 2 (cts-17), and the slew repair from the tree
-  stage's last repair on aims at 80 ps; no routed layout has these yet.
+- Slew is over 100 ps on 895 pins at SS in full-5 (3,454 in full-2r), the
+  worst on wire buffers of the global route's repair. The repairs after the
+  detailed route are the ECO stage's, which is off. The tree's own inputs
+  pass at TT (45.8 ps in full-5). The tree stage's slew repair aims at 80 ps,
+  and still 11,975 pins lie between 80 and 100 ps at SS after the route.
 - Sign-off adds the power given for a macro to what the macro's Liberty view
   states (6.2 mW at the workload's activity for these fake macros). Sign-off
   therefore reads the macros' timing from copies of the kit's views without
@@ -176,19 +182,26 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   own, and several gates clock registers all over the core (each beat entry
   of the arrival buffer 552 registers), so the tree stage aligns the port
   registers afterwards (`flow/scripts/port_skew.tcl`). That costs setup at
-  the big gates' enables. After routing, 2 of the 4,320 port registers are
-  over at SS (57.9 ps) and TT (46.2 ps), the worst `departure/out_valid`
-  (full-2r; full-1: 5 and 18). A late port register with no earlier tap
-  within 40 um now gets a clock buffer of its own (`departure/out_valid` and
-  `out_sop`); no routed layout has it yet.
+  the big gates' enables. A late port register with no earlier tap within
+  40 um gets a clock buffer of its own (`departure/out_valid` and `out_sop`,
+  57.9 ps in full-2r). After full-5's route, 3 of the 4,324 port registers
+  are over at SS by up to 0.43 ps, key table registers in the north output
+  band, which the tree stage had aligned within its 20 ps window.
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
-  and M3. It took 6 minutes in full-2 (16.6 in full-1).
+  and M3. The first route took 3 minutes in full-2; the step with its repair
+  19 minutes in full-5.
+- Global placement that converges has more wire than full-2's placement,
+  which stopped early on a divergence: 968,763 against 869,626 um after
+  detailed placement, and 1,354,130 against 1,211,611 um of global route
+  (gp-a, full-5). The bank slices' and the crossbar's cells sit a little
+  wider; this was not traced further.
 - `phv_bank_slice` and `phv_meta_slice` repeat their lane-merge instance and
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
   carry a mask.
-- CI took 12 min 15 s in a clean clone with an empty home folder on this
-  machine, and about 30 minutes on the earlier one (1,783 s in run ci-1,
+- CI took 15 min 10 s in a clean clone with an empty home folder on this
+  machine, beside a detailed route (commit 512af98), and about 30 minutes on
+  the earlier one (1,783 s in run ci-1,
   runs/ci_1.rst), where global placement took 16.5 minutes of it. Its first
   timing-driven repair slows to about a second a net on the departure mux and
   key crossbar cells, whose selects drive 544 to 641 pins once the
@@ -229,9 +242,11 @@ beside the flow through placement, then the floorplan check and
 models (outside CI). `make signoff` builds the layout to GDS and runs the
 whole sign-off and the own checks (scan shift, four-state simulation, layout
 figures, the key latency run, and the hold endpoints and slew pins that the
-B0 stepping's limits would add); it takes about two hours on 15 cores and 36 GB, most of it in
-detailed routing and sign-off. `ECO=1` adds the ECO stage, about an hour
-more. `make handoff` writes the views for the top (GDS, abstract LEF,
+B0 stepping's limits would add); from the floorplan on it took 2 hours 30
+minutes on 15 cores in full-5, with 37 GB at the detailed route's peak,
+half of it in the detailed route. `ECO=1` adds the ECO stage: its repair
+took 10 minutes and its route of every net about as long as the detailed
+route. `make handoff` writes the views for the top (GDS, abstract LEF,
 netlist, a Liberty timing view at SS, TT and FF, SPEF and both modes' SDC)
 into `build/flow/handoff/A0`, and `make handoff-check` reads them back
 (doc/integration.rst).
