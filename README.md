@@ -245,8 +245,8 @@ figures, the key latency run, and the hold endpoints and slew pins that the
 B0 stepping's limits would add); from the floorplan on it took 2 hours 30
 minutes on 15 cores in full-5, with 37 GB at the detailed route's peak,
 half of it in the detailed route. `ECO=1` adds the ECO stage: its repair
-took 10 minutes and its route of every net about as long as the detailed
-route. `make handoff` writes the views for the top (GDS, abstract LEF,
+took 10 minutes on full-5, and its route of every net (run eco-8) was
+still running after 80 minutes at 14 threads when this was written. `make handoff` writes the views for the top (GDS, abstract LEF,
 netlist, a Liberty timing view at SS, TT and FF, SPEF and both modes' SDC)
 into `build/flow/handoff/A0`, and `make handoff-check` reads them back
 (doc/integration.rst).
