@@ -247,8 +247,10 @@ with the runs and are not repeated here.
        no wire (EST-0027): -10.3 ps on its own view, -75.1 ps at sign-off.
      - high
      - Its repair estimates those nets' wires beside the other nets'
-       extraction, and its route keeps the unchanged nets' wires.
-     - eco-7
+       extraction. Its route keeps the clock nets' wires and routes every
+       signal net again, since kept wires converged too slowly and a route of
+       the clock nets from a shared global route moved the tree (eco-8).
+     - eco-7, eco-8 (open: no sign-off of the stage's result on full-5)
    * - 24
      - B0 raises the hold uncertainty to 10 ps and lowers the transition
        limit to 80 ps with an ECO of at most 3% new instances. On full-2r, 49

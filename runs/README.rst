@@ -537,6 +537,15 @@ until a clock tree exists. Area is the core outline and the design area
      - none; router clean after 22 passes (75 min, 14 threads)
      - LVS clean, DRC passes; 895 slew pins at SS; port skew 44.87 ps (3 registers over)
      - 89,986 cells; 17,026 um2 (58%) at the tree stage
+   * - eco-8
+     - 5c008dd
+     - the ECO stage on full-5's routed database: repair, then the route with kept wires (stopped at pass 11) and the route of every net (512af98)
+     - -21.3 on the repair's view; -79.3 extracted after the route of every net (-45.8 before the repair)
+     - -267 on the repair's view; -23,856 after the route
+     - +5.0 on the repair's view; -65.2 after the route (bank slice 9's byte picks)
+     - not read
+     - kept wires: 1,013 violations after 10 passes; every net: clean after 22 passes (88 min), 868 slew pins; no sign-off
+     - 2,339 nets changed; 1,248 cells added or reshaped
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -635,3 +644,6 @@ hops). The records:
 * ``full_5.rst``: the placer's divergence and the three placements that
   traced it, the step bound, and full-5 from placement to sign-off: the
   first route without violations, LVS and DRC clean.
+* ``eco_8.rst``: the ECO stage's repair on full-5's route, its route with
+  kept wires that converged too slowly, and the route of every net, clean
+  but with the clock nets rerouted from guides of a shared route.

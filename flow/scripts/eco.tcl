@@ -35,23 +35,27 @@ proc report_state {label} {
 if {[eco_setting ECO_STEP repair] eq "route"} {
   load_design 5_4_eco_repaired.odb 5_4_eco_repaired.sdc
   set_propagated_clock [all_clocks]
-  # Wires to route again: 'changed' keeps the unchanged nets' wires, 'all' routes every net again
-  # from the guides of the global route of every net (5_4_eco.guide). Kept wires converged slowly
-  # on full-5's route: 1,013 violations after 10 passes, falling by a tenth a pass (eco-8), where
-  # the detailed-route stage's full route was clean after 22.
-  set wires [eco_setting ECO_ROUTE_WIRES all]
-  if {$wires eq "all"} {
+  # Wires to route again: 'changed' keeps the unchanged nets' wires, 'signal' routes every signal
+  # net again from the guides of the global route of every net (5_4_eco.guide) and keeps the clock
+  # nets' wires. Kept wires converged slowly on full-5's route: 1,013 violations after 10 passes,
+  # falling by a tenth a pass, where the detailed-route stage's full route was clean after 22. A
+  # route of every net, the clock nets too, was clean after 22 passes, but the clock nets had been
+  # routed with the others for those guides, not alone as in the global-route stage, and the
+  # extraction then read -79.3 ps of setup and -65.2 ps of hold on bank slice 9's byte picks
+  # (eco-8).
+  set wires [eco_setting ECO_ROUTE_WIRES signal]
+  if {$wires eq "signal"} {
     read_guides $::env(RESULTS_DIR)/5_4_eco.guide
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
     }
-    utl::info FLW 869 "ECO route of every net: $destroyed nets lost their wires."
+    utl::info FLW 869 "ECO route of every signal net: $destroyed nets lost their wires."
   } elseif {$wires ne "changed"} {
-    utl::error FLW 870 "ECO_ROUTE_WIRES is '$wires', neither 'all' nor 'changed'."
+    utl::error FLW 870 "ECO_ROUTE_WIRES is '$wires', neither 'signal' nor 'changed'."
   }
   set route_start [clock seconds]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \

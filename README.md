@@ -73,8 +73,12 @@ extraction after the route read within 1 ps of sign-off (eco-7, -34.5 ps
 against -82.3 ps before it), but its route, which kept the unchanged nets'
 wires, left 603 violations; on full-5's route the same kind of route fell
 only to 1,013 violations in 10 passes. The stage's route now routes every
-net again from a fresh global route (commit 512af98); no sign-off has read
-its result yet, so the stage stays off by default.
+net again: routed with the clock nets too (run eco-8, runs/eco_8.rst) it was
+clean after 22 passes, but the clock nets' new wires came from guides of a
+route shared with the signal nets and moved the tree's arrivals (-79.3 ps of
+setup and -65.2 ps of hold on the stage's own extraction), so the route now
+keeps the clock nets' wires and routes every signal net again. No sign-off
+has read that route's result yet, so the stage stays off by default.
 
 The B0 stepping's stage (`make b0-repair`, then `make b0-eco` and `make
 signoff-b0`, runs/b0_1.rst) runs on the same ECO script with B0's own
@@ -245,8 +249,8 @@ figures, the key latency run, and the hold endpoints and slew pins that the
 B0 stepping's limits would add); from the floorplan on it took 2 hours 30
 minutes on 15 cores in full-5, with 37 GB at the detailed route's peak,
 half of it in the detailed route. `ECO=1` adds the ECO stage: its repair
-took 10 minutes on full-5, and its route of every net (run eco-8) was
-still running after 80 minutes at 14 threads when this was written. `make handoff` writes the views for the top (GDS, abstract LEF,
+took 10 minutes on full-5, and its route of every net 88 minutes at 14
+threads (eco-8). `make handoff` writes the views for the top (GDS, abstract LEF,
 netlist, a Liberty timing view at SS, TT and FF, SPEF and both modes' SDC)
 into `build/flow/handoff/A0`, and `make handoff-check` reads them back
 (doc/integration.rst).
