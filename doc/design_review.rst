@@ -226,7 +226,8 @@ with the runs and are not repeated here.
        90 ps at global route, the output registers of the request and update
        groups and the key's control sit in a band under their pins, and the
        wire capacitance of the global route's repair is the extraction's.
-     - full-3, full-5 (895 pins at SS without the ECO stage; still open)
+     - full-3, full-5 (895 pins at SS without the ECO stage), eco-9 (618;
+       still open)
    * - 21
      - Departure's ``out_valid`` and ``out_sop`` at the south-east corner were
        clocked 58 ps after the port registers' mean at SS, with no earlier
@@ -235,7 +236,7 @@ with the runs and are not repeated here.
      - A late port register with no earlier tap near it gets a clock buffer
        of its own, fed from an earlier tap up to 120 um away.
      - full-3, full-5 (``out_valid`` within the limit; three key table
-       registers in the north band 0.43 ps over; still open)
+       registers in the north band 0.43 ps over), eco-9 (40.87 ps, passes)
    * - 22
      - The detailed route stopped after 11 passes with 15 violations, one a
        short that LVS then found.
@@ -250,7 +251,8 @@ with the runs and are not repeated here.
        extraction. Its route keeps the clock nets' wires and routes every
        signal net again, since kept wires converged too slowly and a route of
        the clock nets from a shared global route moved the tree (eco-8).
-     - eco-7, eco-8 (open: no sign-off of the stage's result on full-5)
+     - eco-7, eco-8, eco-9 (on by default: sign-off -41.9 ps, hold met, one
+       router violation)
    * - 24
      - B0 raises the hold uncertainty to 10 ps and lowers the transition
        limit to 80 ps with an ECO of at most 3% new instances. On full-2r, 49
@@ -260,7 +262,7 @@ with the runs and are not repeated here.
      - The tree stage's last slew repair aims at 80 ps. Each full run's
        record counts both (``make b0-room``).
      - full-3, full-5 (49 endpoints under 5 ps and 11,975 pins between 80
-       and 100 ps: the room is still not there; open)
+       and 100 ps), eco-9 (1 and 8,984: the room is still not there; open)
    * - 25
      - The ports document let a request in at the second edge after an
        extraction was held, where the specification and the RTL keep both

@@ -369,7 +369,10 @@ Known weaknesses
 ================
 
 A0's views come from a layout that is not signed off. These open items of
-full-2r are in them:
+full-2r are in them. The best layout since then is run eco-9's (the
+project's README gives its figures: setup -41.9 ps at SS, hold met, 618
+slew pins, one router violation); ``make handoff`` on the current commit
+writes its views, which have not been written or read back yet.
 
 - Setup misses by 82.3 ps at SS (480 of 24,287 endpoints, TNS 5.43 ns), worst
   from the key window's select register to the key register. Paths between

@@ -1022,16 +1022,17 @@ estimated capacitance on eco-6's changed nets. Slew and load come first, then
 setup, then hold with delay cells, in two rounds, and after each round only
 its new and reshaped cells are legalized, with every other cell locked. A swap
 to another Vt of the same cell keeps its place, since only the implant layers
-differ. Only the nets whose pins changed, or one of whose cells was added,
-reshaped or moved, lose their wires and get guides from a global route of
-every net, and the detailed router's incremental mode keeps the other wires.
-On full-2r's layout the stage read -32.7 ps before its route and -35.5 ps on
-its own extraction after it, against -82.3 ps before the repair (run eco-7),
-where the earlier repair, which timed its own nets with no wire at all, had
-read -10.3 ps and then -76.7 ps (eco-4). The stage stays off by default
-(``ECO=0``) until a sign-off confirms its figures and its route ends clean.
-The B0 stepping runs the same script with its own constraints and margins
-(``ECO_SDC`` and the other settings in ``flow/flow.mk``).
+differ. Every signal net then loses its wires and is routed again from a
+global route of every net, and the clock nets keep theirs (a route that
+kept every unchanged wire converged too slowly, and one that routed the
+clock nets again moved the tree: run eco-8). On full-2r's layout the stage
+read -35.5 ps on its own extraction after its route against -34.5 ps at
+sign-off (run eco-7). On full-5's layout sign-off read -41.9 ps after the
+stage against -45.8 ps before it, with hold met at every corner (run eco-9),
+and the stage is on by default (``ECO=1``). The B0 stepping runs the same
+script with its own constraints and margins (``ECO_SDC`` and the other
+settings in ``flow/flow.mk``), and its route keeps every unchanged wire,
+since the clock tree is frozen for it.
 
 Ordering models
 ===============

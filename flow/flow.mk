@@ -123,11 +123,14 @@ DETAILED_ROUTE_CORES = 14
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/detailed_route.md5
 	$(ORFS) NUM_CORES=$(DETAILED_ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
-# Timing and slew ECO on the routed database; with ECO=1 the final stages take its result as the
-# routed database. The repair and the detailed route are separate steps, so that the route alone can
-# wait for the machine. The repair times the changed nets on scaled placement estimates beside the
-# other nets' extraction, and the route keeps the other nets' wires.
-ECO ?= 0
+# Timing and slew ECO on the routed database; with ECO=1 (the default) the final stages take its
+# result as the routed database, and ECO=0 takes the detailed route as it is. The repair and the
+# detailed route are separate steps, so that the route alone can wait for the machine. The repair
+# times the changed nets on scaled placement estimates beside the other nets' extraction, and the
+# route routes every signal net again and keeps the clock nets' wires. On full-5's route it took
+# sign-off from -45.8 to -41.9 ps of setup (TNS -8.11 to -0.69 ns), met hold at every corner and the
+# port-register skew, and left 618 slew pins against 895 (eco-9).
+ECO ?= 1
 # A flow variant can set, on make's command line, ECO_SDC (the constraints to repair against, from the
 # project's root), ECO_REPAIR_SETUP and ECO_REPAIR_HOLD (0 skips that repair), ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN (ps), ECO_HOLD_SETUP_MARGIN (setup slack that hold repair keeps, ps), ECO_SLEW_MARGIN

@@ -546,6 +546,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not read
      - kept wires: 1,013 violations after 10 passes; every net: clean after 22 passes (88 min), 868 slew pins; no sign-off
      - 2,339 nets changed; 1,248 cells added or reshaped
+   * - eco-9
+     - 5c008dd
+     - eco-8's repaired database, the ECO stage's route of every signal net with the clock nets' wires kept (7e7b8b6), final stage, sign-off with --record, own checks
+     - -41.9 extracted and at sign-off (82 endpoints; -21.3 on the repair's view)
+     - -691 at sign-off
+     - met at every corner (+3.0 at FF)
+     - not read
+     - 1 router violation (M3 spacing) after 29 passes (70 min); LVS and DRC pass; 618 slew pins at SS; port skew 40.87 ps, passes
+     - 90,899 cells; 59.2% utilization
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -647,3 +656,6 @@ hops). The records:
 * ``eco_8.rst``: the ECO stage's repair on full-5's route, its route with
   kept wires that converged too slowly, and the route of every net, clean
   but with the clock nets rerouted from guides of a shared route.
+* ``eco_9.rst``: the ECO stage's route of every signal net with the clock
+  wires kept, its sign-off against full-5's, and why the stage is now on by
+  default.

@@ -10,9 +10,9 @@ profiles load over an asynchronous register port, and the memory crossbar's
 384-bit request bus passes through in two register stages. The block is built
 on ASAP7 for 1.125 GHz at the slow corner with OpenROAD-flow-scripts.
 
-![Routed layout, one colour per unit](runs/route/full_5_final.png)
+![Routed layout, one colour per unit](runs/route/eco_9_final.png)
 
-Routed layout of run full-5 (RTL of commit 5c008dd, flow of commit 7288b5f):
+Routed layout of run eco-9 (RTL of commit 5c008dd, flow of commit 7e7b8b6):
 the bank row of eight back-to-back pairs with each pair's slice logic beside
 it (blue), the metadata pair below it (green), the key crossbar (red) at the
 north, the departure logic (orange) between the crossbar and the row and in
@@ -22,19 +22,21 @@ north-west and south-west edges (grey).
 
 ## Status
 
-The design is **not signed off**. The best routed layout is run full-5's
-(RTL of commit 5c008dd, unchanged since; flow of commit 7288b5f, whose later
-commits change only the ECO stage, which is off by default, and the B0
-variant), and every layout figure in the table below comes from it unless
-the table says otherwise. `make signoff` on the current commit builds the
-same layout.
+The design is **not signed off**. The best routed layout is run eco-9's
+(RTL of commit 5c008dd, unchanged since; flow of commit 7e7b8b6): full-5's
+placement, tree and detailed route (runs/full_5.rst), then the ECO stage
+(runs/eco_9.rst), which is now on by default. Every layout figure in the
+table below comes from eco-9 unless the table says otherwise, and `make
+signoff` on the current commit builds the same layout; `runs/signoff.csv`
+holds eco-9's figures.
 
-Full-5's sign-off (runs/full_5.rst) passes routing, LVS and DRC for the
-first time. What is open: setup at SS (-45.8 ps, 671 endpoints, on the key
-window's select tree into the key register), hold by 8.0 ps at FF on 9
-header-input endpoints, 895 pins over the 100 ps transition limit at SS,
-the port-register skew by 0.43 ps on three key table registers, the key
-latency, the record of figures, and the B0 stepping.
+Eco-9's sign-off passes LVS, DRC, hold at every corner and the port-register
+skew. What is open: setup at SS (-41.9 ps, 82 endpoints, 0.69 ns in all, on
+the key window's side register and the key register), 618 pins over the 100
+ps transition limit at SS, one router violation (M3 spacing to VSS in bank
+slice 4), the key latency, and the B0 stepping. Without the ECO stage
+(`ECO=0`, full-5) the router is clean, but setup reads -45.8 ps on 671
+endpoints, hold misses by 8.0 ps at FF and 895 pins are over the limit.
 
 What changed since full-2r, the previous best layout:
 
@@ -67,8 +69,8 @@ run that shows it stands apart from the sign-off bench (`make key-latency`),
 because sign-off's mutants need every bench run to pass, and it is listed in
 `signoff/pending`.
 
-The ECO stage (`ECO=1`) times the nets that it adds or changes with
-estimated wires beside the other nets' extraction. On full-2r its own
+The ECO stage times the nets that it adds or changes with estimated wires
+beside the other nets' extraction. On full-2r its own
 extraction after the route read within 1 ps of sign-off (eco-7, -34.5 ps
 against -82.3 ps before it), but its route, which kept the unchanged nets'
 wires, left 603 violations; on full-5's route the same kind of route fell
@@ -78,39 +80,42 @@ clean after 22 passes, but the clock nets' new wires came from guides of a
 route shared with the signal nets and moved the tree's arrivals (-79.3 ps of
 setup and -65.2 ps of hold on the stage's own extraction), so the route now
 keeps the clock nets' wires and routes every signal net again. No sign-off
-has read that route's result yet, so the stage stays off by default.
+Eco-9 took that route on eco-8's repaired database: 70 minutes, one
+violation left, and sign-off figures better than full-5's in every class but
+the slew counts at TT and FF and that violation, so the stage is on by
+default.
 
 The B0 stepping's stage (`make b0-repair`, then `make b0-eco` and `make
 signoff-b0`, runs/b0_1.rst) runs on the same ECO script with B0's own
 constraints. It has been run only on full-2r, where it needed 6.66% new
-instances against the 3% allowed, most of them slew buffers. Full-5 still
-has 11,975 pins between 80 and 100 ps at SS (`make b0-room`), so A0 does not
+instances against the 3% allowed, most of them slew buffers. Eco-9 still
+has 8,984 pins between 80 and 100 ps at SS (`make b0-room`), so A0 does not
 yet leave B0 the room, and B0 is not signed off either.
 
-The figures below come from run full-5 unless the last column names another run, or from the bench on the current commit's RTL.
+The figures below come from run eco-9 unless the last column names another run, or from the bench on the current commit's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -45.8 ps routed and extracted (TNS -8.11 ns, 671 of 24,295 endpoints), key window select register to key register; full-2r -82.3 ps | full-5 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -41.9 ps routed and extracted (TNS -0.69 ns, 82 of 24,295 endpoints), key window side register to key register; -45.8 ps (TNS -8.11 ns) without the ECO stage | eco-9, full-5 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
-| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | full-5 |
-| Hold | no negative slack at any corner | -8.0 ps at FF (9 endpoints), -3.1 ps at TT (1), on header inputs; met at SS | full-5 |
-| Max transition | 100 ps | 895 pins over at SS (154 TT, 129 FF), worst 347.6 ps | full-5 |
-| Clock at port registers | within 44.4 ps of the mean (sign-off) | 44.87 ps at SS (3 of 4,324 registers over, key table registers), met at TT and FF | full-5 |
-| Clock-pin slew | 60 ps at TT (sign-off) | 45.8 ps | full-5 |
-| SLVT share | at most 25% of cells | 2.74% (2,468 of 89,986) | full-5 |
-| Hold buffers | under 10% of cell area | 4.29% (6,033 cells, 521.5 of 12,150.4 um2) | full-5 |
-| Outline | 1.6:1, 46% starting utilization, die at most 31,500 um2 | 216.54 x 135.54 um core (1.598), 220.86 x 139.86 um die (30,889 um2 against the 31,500 um2 goal), 58.8% routed | full-5 |
-| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes; sign-off routing passes | full-5 |
-| Routing, DRC, LVS | clean | no router violation after 22 passes; DRC passes; LVS passes | full-5 |
-| Static IR drop | at most 3% per rail, 4 mW per macro | 2.74% at worst | full-5 |
-| Power | workload activity | 132.4 mW with 4 mW a macro | full-5 |
+| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | eco-9 |
+| Hold | no negative slack at any corner | met, +3.0 ps at FF, +8.9 ps at TT | eco-9 |
+| Max transition | 100 ps | 618 pins over at SS (230 TT, 168 FF), worst 365.2 ps | eco-9 |
+| Clock at port registers | within 44.4 ps of the mean (sign-off) | 40.87 ps at SS, passes | eco-9 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 45.7 ps | eco-9 |
+| SLVT share | at most 25% of cells | 3.79% (3,442 of 90,899) | eco-9 |
+| Hold buffers | under 10% of cell area | 4.64% (6,585 cells, 569.6 of 12,269.0 um2) | eco-9 |
+| Outline | 1.6:1, 46% starting utilization, die at most 31,500 um2 | 216.54 x 135.54 um core (1.598), 220.86 x 139.86 um die (30,889 um2), 59.2% routed | eco-9 |
+| Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes | eco-9 |
+| Routing, DRC, LVS | clean | 1 router violation (M3 spacing to VSS); DRC passes; LVS passes; full-5's detailed route was clean | eco-9, full-5 |
+| Static IR drop | at most 3% per rail, 4 mW per macro | 2.76% at worst | eco-9 |
+| Power | workload activity | 132.8 mW with 4 mW a macro | eco-9 |
 | Throughput | one packet every 12 cycles | 10.31 cycles per packet (bench workload); 12.00 with extractions offered in two cycles of three | bench, RTL of the current commit |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 for an extraction accepted with an update of its context one edge after an extraction of that context (138 of 968 keys in that run) | bench, make key-latency |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
-| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | full-5 |
-| Size | about 50,000 cells (estimate) | 89,986 cells after layout | full-5 |
-| Bench | self-checking, mutants, coverage | bench, mutants, coverage and gate-level simulation pass | full-5 |
+| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | eco-9 |
+| Size | about 50,000 cells (estimate) | 90,899 cells after layout | eco-9 |
+| Bench | self-checking, mutants, coverage | bench, mutants, coverage and gate-level simulation pass | eco-9 |
 
 Open items are listed in `signoff/pending`. Known weaknesses:
 
@@ -132,10 +137,9 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   merge were all caught (30 of 30, 20 of 20).
 - Registering the byte picks in each slice made the paths from those flops to
   the macros' write pins short, so the macros' 50 ps hold time needs delay
-  cells there. Hold repair after the tree keeps 50 ps of setup slack. In
-  full-2r hold was met at every corner by only 0.13 ps at FF, and in full-5
-  it misses by 8.0 ps at FF on 9 header inputs, since nothing repairs hold
-  after the tree stage while the ECO stage is off.
+  cells there. Hold repair after the tree keeps 50 ps of setup slack.
+  Without the ECO stage hold misses by 8.0 ps at FF on 9 header inputs
+  (full-5); with it, it is met by 3.0 ps (eco-9).
 - The tree stage's second hold repair and its legalization cost 31 to 38 ps
   of setup on the macros' write data (full-4, trial s12-1).
 - The detailed route (75 min at 14 threads, 36.9 GB at its peak in full-5)
@@ -171,9 +175,11 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 - The global placer holds a placement group only to its region's bounding
   box, so 356 of the key window's 1,283 side cells lie between its eight
   strips (full-2). The floorplan check counts them and passes.
-- Slew is over 100 ps on 895 pins at SS in full-5 (3,454 in full-2r), the
-  worst on wire buffers of the global route's repair. The repairs after the
-  detailed route are the ECO stage's, which is off. The tree's own inputs
+- Slew is over 100 ps on 618 pins at SS in eco-9 (895 in full-5 without
+  the ECO stage, 3,454 in full-2r), the worst on a wire buffer of the global
+  route's repair and the arrival buffer's clock-gate scan enables. The ECO
+  stage's repair saw 111 on its view, but its route of every signal net
+  replaces the extraction that the repair timed. The tree's own inputs
   pass at TT (45.8 ps in full-5). The tree stage's slew repair aims at 80 ps,
   and still 11,975 pins lie between 80 and 100 ps at SS after the route.
 - Sign-off adds the power given for a macro to what the macro's Liberty view
@@ -190,7 +196,8 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   40 um gets a clock buffer of its own (`departure/out_valid` and `out_sop`,
   57.9 ps in full-2r). After full-5's route, 3 of the 4,324 port registers
   are over at SS by up to 0.43 ps, key table registers in the north output
-  band, which the tree stage had aligned within its 20 ps window.
+  band, which the tree stage had aligned within its 20 ps window; after the
+  ECO stage (eco-9) the skew is 40.87 ps and passes.
 - Global routing clears its overflow only with 30% and 25% of reserve on M2
   and M3. The first route took 3 minutes in full-2; the step with its repair
   19 minutes in full-5.
@@ -243,14 +250,14 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 This runs `signoff run signoff/phv_file.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement, then the floorplan check and
 `signoff run --early` on the placed database. `make model` runs the ordering
-models (outside CI). `make signoff` builds the layout to GDS and runs the
+models (outside CI). `make signoff` builds the layout to GDS, with the ECO stage, and runs the
 whole sign-off and the own checks (scan shift, four-state simulation, layout
 figures, the key latency run, and the hold endpoints and slew pins that the
 B0 stepping's limits would add); from the floorplan on it took 2 hours 30
 minutes on 15 cores in full-5, with 37 GB at the detailed route's peak,
-half of it in the detailed route. `ECO=1` adds the ECO stage: its repair
-took 10 minutes on full-5, and its route of every net 88 minutes at 14
-threads (eco-8). `make handoff` writes the views for the top (GDS, abstract LEF,
+half of it in the detailed route, without the ECO stage (`ECO=0`). The ECO
+stage adds about 80 minutes: its repair took 10 minutes on full-5 and its
+route of every signal net 70 minutes at 14 threads (eco-9). `make handoff` writes the views for the top (GDS, abstract LEF,
 netlist, a Liberty timing view at SS, TT and FF, SPEF and both modes' SDC)
 into `build/flow/handoff/A0`, and `make handoff-check` reads them back
 (doc/integration.rst).
