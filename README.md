@@ -79,8 +79,8 @@ net again: routed with the clock nets too (run eco-8, runs/eco_8.rst) it was
 clean after 22 passes, but the clock nets' new wires came from guides of a
 route shared with the signal nets and moved the tree's arrivals (-79.3 ps of
 setup and -65.2 ps of hold on the stage's own extraction), so the route now
-keeps the clock nets' wires and routes every signal net again. No sign-off
-Eco-9 took that route on eco-8's repaired database: 70 minutes, one
+keeps the clock nets' wires and routes every signal net again. Eco-9 took
+that route on eco-8's repaired database: 70 minutes, one
 violation left, and sign-off figures better than full-5's in every class but
 the slew counts at TT and FF and that violation, so the stage is on by
 default.
