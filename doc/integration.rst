@@ -261,11 +261,11 @@ Clocks and resets
 
 ``clk`` is the core clock at 1.125 GHz (888.8 ps), timed with 27 ps setup and
 5 ps hold uncertainty (10 ps in B0). ``reg_clk`` clocks the register port at
-200 MHz, asynchronous to ``clk``. Only the two-flop synchronizers of the
-register-port handshake cross between them, and no phase or frequency
-relation is assumed. Neither clock is divided inside the block, and no
-generated clock is needed at its boundary. In the shift mode both clocks run at
-100 MHz.
+200 MHz, asynchronous to ``clk`` and in the functional mode at most a third
+of its frequency. Only the two-flop synchronizers of the register-port
+handshake cross between them, and no phase relation is assumed. Neither clock
+is divided inside the block, and no generated clock is needed at its boundary.
+In the shift mode both clocks run at 100 MHz.
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register-port domain.
 Both are active low and pass through a two-flop synchronizer, so they may be

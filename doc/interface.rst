@@ -353,8 +353,8 @@ Clocks, resets and test (south edge)
      - 1
      -
      -
-     - register-port clock, 200 MHz and asynchronous to ``clk``, 100 MHz
-       in shift
+     - register-port clock, 200 MHz, asynchronous to ``clk`` and at most a
+       third of its frequency, 100 MHz in shift
    * - ``reg_rst_n``
      - in
      - 1
@@ -621,6 +621,11 @@ has departed and been allocated again is resident again from its next
 ``pkt_valid``, and requests for it are then legal. New contexts are
 allocated lowest-numbered first.
 
+A departing context becomes FREE, counted in STATUS and open to allocation, in
+the cycle after its last departure read. That cycle comes after its last
+update is written and before its beat 1 is offered on ``hdr_out``, and a start
+beat accepted before it is given another context.
+
 
 Header in and header out
 ========================
@@ -632,11 +637,23 @@ restarts the header in the same context. ``hdr_in_ready`` is low during a core
 reset, while the two-beat arrival buffer is full, and while the file waits for
 a start with all 64 contexts in use.
 
+``pkt_valid`` for a header comes 3 to 21 cycles after its beat 3 is accepted.
+Buffered beats are written when updates leave the write ports free, and each
+arrival write is served within 10 cycles (Where requests meet). Beats 2 and 3
+both write metadata macro 1, so beat 3's write there can wait 10 cycles more
+after beat 2's.
+
 Headers leave in the order in which their last updates were written. The beats
 come in the order 0, 1, 2, 3 with ``hdr_out_sop`` on beat 0, and each carries
 the header and metadata bits of that beat as they arrived, changed by the
 updates. The time from the last update to the first beat out is not fixed,
-because departure reads wait for free read slots.
+because departure reads wait for free read slots. A header is due to leave once
+its last update is written, every header ahead of it has left and
+``hdr_out_ready`` is high. While it is due, ``hdr_out_valid`` is low for at most
+8 cycles before its beat 0 and at most 6 cycles between two of its beats. The
+8 cycles come from a beat 0 read that waits the full 4 cycles of a departure
+read, and the 6 from beat 1's read, which can only be asked for once the
+header ahead has left the beat buffer.
 
 
 Pass-through
@@ -701,7 +718,8 @@ Registers are 32 bits wide and addressed by word.
      - RW1C
      - 0x0000_0000
      - Bit 0 is set by an extraction for a context that is not resident, bit
-       1 by an update for a context that is not resident. Writing 1 clears a
+       1 by an update for a context that is not resident. An error sets its
+       bit at the edge after the request is accepted. Writing 1 clears a
        bit. Bits 31:2 are 0.
    * - 0x42 to 0xFF
      -

@@ -519,7 +519,8 @@ below, with eight lookups and eight updates.
 Every extraction reads all 18 macros, and every bank is written by two of the
 four arrival beats (one per half). The workload run of the testbench measures
 the rate as ``FIGURE cycles_per_packet``, the steady-state cycles between
-departures. Until that run is in, 12 is a planned figure.
+departures. Until that run is in, 12 is a planned figure. The rate assumes a
+match unit that offers a refused extraction again in its next cycle.
 
 
 Contexts and ownership

@@ -51,7 +51,7 @@ reason = "the register-port reset is released through its own two-flop synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["reg_port.held_write", "reg_port.held_address", "reg_port.held_wdata"]
-reason = "loaded in reg_clk only while no request is open, and used in clk only while the synchronized request is high"
+reason = "loaded in reg_clk only while no request is open, and used in clk only while the synchronized request is high, with reg_clk at most a third of clk's frequency"
 
 [[crossing]]
 scheme = "qualified"

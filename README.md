@@ -110,7 +110,7 @@ The figures below come from run eco-9 unless the last column names another run, 
 | Routing, DRC, LVS | clean | 1 router violation (M3 spacing to VSS); DRC passes; LVS passes; full-5's detailed route was clean | eco-9, full-5 |
 | Static IR drop | at most 3% per rail, 4 mW per macro | 2.76% at worst | eco-9 |
 | Power | workload activity | 132.8 mW with 4 mW a macro | eco-9 |
-| Throughput | one packet every 12 cycles | 10.31 cycles per packet (bench workload); 12.00 with extractions offered in two cycles of three | bench, RTL of the current commit |
+| Throughput | one packet every 12 cycles | 10.31 cycles per packet (bench workload); 12.00 with extractions offered in two cycles of three by a match unit that offers a refused extraction again in its next cycle | bench, RTL of the current commit |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 for an extraction accepted with an update of its context one edge after an extraction of that context (138 of 968 keys in that run) | bench, make key-latency |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
 | Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | eco-9 |
