@@ -2,8 +2,10 @@
 
 SIGNOFF_CONFIG := signoff/phv_file.toml
 SIGNOFF_CORES ?= 6
+# A Python with KLayout's module (the machine's, or the one that .ci/run installs)
+PYTHON_EXE ?= python3
 
-.PHONY: all model bench ci ci-flow early clean picture picture-final signoff own-checks scan-shift four-state layout-figures macro-views b0-room key-latency signoff-b0
+.PHONY: all model bench ci ci-flow early clean picture picture-final signoff own-checks scan-shift four-state layout-figures macro-views b0-room key-latency signoff-b0 metal-spacing metal-spacing-self-test
 
 all: final
 
@@ -28,7 +30,7 @@ bench: $(MACRO_VIEWS)
 
 # Continuous integration: RTL checks beside the flow through placement
 ci:
-	$(MAKE) -j2 bench ci-flow
+	$(MAKE) -j2 bench ci-flow metal-spacing-self-test
 
 # The floorplan check and the early sign-off only read the placed database, so they run side by side.
 ci-flow: place
@@ -41,10 +43,19 @@ early: $(MACRO_VIEWS)
 signoff: final $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; $(MAKE) -k own-checks || status=1; exit $$status
 
-own-checks: scan-shift four-state layout-figures b0-room key-latency
+own-checks: scan-shift four-state layout-figures b0-room key-latency metal-spacing
 
 scan-shift: $(FLOW_RESULTS)/6_final.odb
 	scripts/scan_shift.sh $<
+
+# M1 to M3 spacing at every edge over the whole streamed layout, short edges too, which sign-off's
+# deck and its draw of windows leave out (signoff/pending)
+metal-spacing: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/metal_spacing.py $< $(FLOW_WORK)/reports/asap7/phv_file/base/metal_spacing.txt
+
+# The same check on small layouts with and without a gap at a short edge
+metal-spacing-self-test:
+	$(PYTHON_EXE) scripts/metal_spacing.py --self-test
 
 four-state:
 	scripts/four_state.sh

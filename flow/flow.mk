@@ -62,6 +62,7 @@ $(STAMPS)/global_route.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/route.tcl $
 $(STAMPS)/detailed_route.md5: $(FLOW_ROOT)/flow/route.mk
 $(STAMPS)/eco.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco.tcl $(FLOW_HOOKS)/eco_extract.tcl \
     $(FLOW_HOOKS)/eco_guides.tcl $(FLOW_HOOKS)/route.tcl $(FLOW_HOOKS)/hold_cells.tcl $(FLOW_HOOKS)/drop_regions.tcl $(ECO_SDC)
+$(STAMPS)/eco_drc.md5: $(FLOW_ROOT)/flow/route.mk $(FLOW_HOOKS)/eco_drc.tcl
 $(STAMPS)/final.md5: $(FLOW_ROOT)/flow/final.mk $(FLOW_HOOKS)/final.tcl $(FLOW_HOOKS)/final_corners.tcl
 
 # Stock metrics
@@ -145,14 +146,21 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_repaired.odb
 	$(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) ECO_STEP=route \
 	  run RUN_SCRIPT=$(FLOW_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 
+# Router markers that the ECO route left, mended on its database: the signal nets that a marker
+# names are routed again alone, and where a marker between a supply shape and a signal net stays,
+# routed once more with its gap blocked (eco_drc.tcl). A marker that the route keeps through its
+# last passes is not mended by more passes of the same route.
+$(FLOW_RESULTS)/5_5_eco_drc.odb: $(FLOW_RESULTS)/5_4_eco.odb $(STAMPS)/eco_drc.md5
+	$(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(FLOW_HOOKS)/eco_drc.tcl RUN_LOG_NAME_STEM=5_5_eco_drc
+
 ifeq ($(ECO),0)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 else
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_eco.odb
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_5_eco_drc.odb
+	cp $(FLOW_RESULTS)/5_5_eco_drc.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_5_eco_drc.sdc $(FLOW_RESULTS)/5_route.sdc
 endif
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.md5

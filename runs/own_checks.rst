@@ -116,3 +116,35 @@ with every other logic cell swapped to SLVT (``SLVT cells 50.34% ... FAIL``), on
 a missing database, on an unreadable one without libraries, and on a database
 without libraries or SDC (``port register clock figures not measured``). The
 hold-buffer limit has not yet been seen to fail.
+
+Metal spacing
+=============
+
+``scripts/metal_spacing.py LAYOUT.gds REPORT`` (``make metal-spacing``, run by
+``make signoff`` among the own checks) reads the streamed layout with KLayout's
+Python module and measures every gap under 18 nm on the drawn M1, M2 and M3
+(datatype 0), between any two edges whatever their lengths and corner to
+corner (Euclidean), over the whole top cell with every cell instance in it.
+It stands in where sign-off's ``drc`` cannot: that check runs the flow's
+KLayout deck on a draw of the die's windows, and the deck's M1 to M3 spacing
+rules drop a gap whose marker touches an edge of 36 nm or less (S.1) and its
+short-edge classes drop one that touches a longer edge (S.2 to S.5), so a
+line end or a via pad under 18 nm from a long edge is reported by no rule.
+The check does not judge the larger spacings (25, 27 and 31 nm) that the
+short-edge classes ask for; the router's end-of-line rules of the technology
+LEF are what keeps those.
+
+``scripts/metal_spacing.py --self-test`` (``make metal-spacing-self-test``,
+part of ``make ci``) runs the check on three small layouts, each with two long
+wires 18 nm apart on every layer: with nothing else it passes, and with an
+18 nm wide M3 line end 10 nm above a 200 nm M3 pad edge, or a 30 x 30 nm M2
+pad 12 nm beside an M2 wire, it reports a marker on that layer alone::
+
+   self-test clean: markers on no layer, expected none: pass
+   self-test M3 line end: markers on ['M3'], expected ['M3']: pass
+   self-test M2 pad: markers on ['M2'], expected ['M2']: pass
+   METAL SPACING SELF-TEST PASS
+
+A layer without shapes, an unreadable file or a missing one fails the check.
+On the stock gcd design of the flow (ASAP7, routed and streamed by the
+flow's own scripts) it found no gap in about 1 s.

@@ -38,6 +38,19 @@ slice 4), the key latency, and the B0 stepping. Without the ECO stage
 (`ECO=0`, full-5) the router is clean, but setup reads -45.8 ps on 671
 endpoints, hold misses by 8.0 ps at FF and 895 pins are over the limit.
 
+After the ECO route the flow now mends the router's markers that the route
+left (`flow/scripts/eco_drc.tcl`, step `5_5_eco_drc`): each signal net that a
+marker names is routed again alone, and where a marker between a supply shape
+and a signal net stays, once more with its gap blocked. An own check measures
+M1 to M3 spacing at every edge over the whole streamed layout (`make
+metal-spacing`, runs/own_checks.rst), since sign-off's `drc` reads a draw of
+the die's windows and its deck reports no gap under 18 nm between a short
+edge, such as a via pad's, and a long one (`signoff/pending`). Eco-9's one
+router violation, M3 spacing between VSS and a signal wire at (111.41, 98.28)
+um, was not reported by sign-off's `drc`. Neither the new step nor the check has been run
+on the full design at this commit yet, so the figures below are still
+eco-9's.
+
 What changed since full-2r, the previous best layout:
 
 - Global placement diverged at its end in every earlier run and went back to
@@ -241,6 +254,7 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 - `signoff`, the sign-off command of this machine (only SIGNOFF PASS is signed off)
 - OpenROAD-flow-scripts with OpenROAD and Yosys (`FLOW_HOME` set), the ASAP7 platform
 - Verilator, Icarus Verilog, Python 3
+- KLayout's Python module, for the layout spacing check (`$PYTHON_EXE`; `.ci/run` installs it from PyPI where the Python has none)
 - rumur (Debian package), for `make model` only
 
 ## Test
@@ -249,11 +263,12 @@ Open items are listed in `signoff/pending`. Known weaknesses:
 
 This runs `signoff run signoff/phv_file.toml --only lock,design,bench,mutants,coverage`
 beside the flow through placement, then the floorplan check and
-`signoff run --early` on the placed database. `make model` runs the ordering
+`signoff run --early` on the placed database, and the layout spacing check's
+self-test on small layouts. `make model` runs the ordering
 models (outside CI). `make signoff` builds the layout to GDS, with the ECO stage, and runs the
 whole sign-off and the own checks (scan shift, four-state simulation, layout
-figures, the key latency run, and the hold endpoints and slew pins that the
-B0 stepping's limits would add); from the floorplan on it took 2 hours 30
+figures, the key latency run, the hold endpoints and slew pins that the
+B0 stepping's limits would add, and M1 to M3 spacing over the whole layout); from the floorplan on it took 2 hours 30
 minutes on 15 cores in full-5, with 37 GB at the detailed route's peak,
 half of it in the detailed route, without the ECO stage (`ECO=0`). The ECO
 stage adds about 80 minutes: its repair took 10 minutes on full-5 and its
