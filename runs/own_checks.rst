@@ -145,6 +145,20 @@ pad 12 nm beside an M2 wire, it reports a marker on that layer alone::
    self-test M2 pad: markers on ['M2'], expected ['M2']: pass
    METAL SPACING SELF-TEST PASS
 
-A layer without shapes, an unreadable file or a missing one fails the check.
+On the layout that the committed flow of commit 7ac052f streams (run eco-10,
+the same ECO route as eco-9's, streamed without the mending step) it failed
+in 2 min 52 s, on the one place that the router reports there::
+
+   M1: 0 gaps under 18 nm
+   M2: 0 gaps under 18 nm
+   M3: 2 gaps under 18 nm
+     M3 gap 15.0 nm at (111.405 98.253) .. (111.420 98.307) um
+     M3 gap 15.0 nm at (111.405 98.256) .. (111.420 98.304) um
+   METAL SPACING FAIL
+
+Both pairs are the same gap, from the right edge of a VSS pad of the M2-to-M5
+via stack (M3 from x = 111.315 to 111.405 um, 34 nm tall, so its side edges
+are short) to the signal wire on the M3 track at x = 111.429 um, as seen in
+the streamed layout. A layer without shapes, an unreadable file or a missing one fails the check.
 On the stock gcd design of the flow (ASAP7, routed and streamed by the
 flow's own scripts) it found no gap in about 1 s.

@@ -1,12 +1,12 @@
 # Router markers that the ECO stage's route left, mended on its routed database, run through ORFS's
 # 'make run' after the ECO route (5_4_eco.odb to 5_5_eco_drc.odb)
 #
-# Each signal net that a marker of the route's last report names loses its wires and is routed again
-# in the router's incremental mode, where every other net keeps its wires. Where a marker between a
-# supply shape and a signal net stays, its gap is then blocked on its layer while the signal nets are
-# routed once more, so that the router has to leave the place, and the blockages are removed before
-# the router's checker reads the places again and the database is written. Supply wires and cells
-# are not touched.
+# The signal nets of each marker between signal nets of the route's last report lose their wires and
+# are routed again in the router's incremental mode, where every other net keeps its wires. Where a
+# marker lies between a supply shape and a signal net, its gap, grown by the layer's spacing, is
+# blocked on its layer while the signal nets are routed again, so that the router has to leave that
+# track there. The blockages are removed before the router's checker reads the marked places again
+# and the database is written. Supply wires and cells are not touched.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -88,24 +88,7 @@ proc reroute {names label} {
   return [read_markers $report]
 }
 
-set markers [read_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set first_markers $markers
-utl::info FLW 906 "The ECO route left [llength $markers] markers.\n[describe $markers]"
-
-if {[llength $markers] > 0} {
-  set names [marker_nets $markers]
-  if {[llength $names] == 0} {
-    utl::error FLW 907 "No marker of the ECO route names a signal net: nothing to route again."
-  }
-  set markers [reroute $names plain]
-  utl::info FLW 908 "After the plain route: [llength $markers] markers.\n[describe $markers]"
-}
-
-# Blocked gaps
-# Where a marker stays between a supply shape and a signal net, its gap is blocked on its layer while
-# the signal nets are routed once more. The router holds a wire at the layer's spacing from a
-# blockage, so the gap's track is closed there; a gap between two signal nets is left to the plain
-# route, since a blockage among pins takes their access away.
+# Markers between a supply shape and a signal net on a routing layer
 proc supply_gaps {markers} {
   set gaps {}
   foreach marker $markers {
@@ -124,23 +107,50 @@ proc supply_gaps {markers} {
   return $gaps
 }
 
+set markers [read_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set first_markers $markers
+utl::info FLW 906 "The ECO route left [llength $markers] markers.\n[describe $markers]"
+if {[llength $markers] > 0 && [llength [marker_nets $markers]] == 0} {
+  utl::error FLW 907 "No marker of the ECO route names a signal net: nothing to route again."
+}
+
+# Plain route
+# A marker between signal nets goes to a route of those nets alone. One at a supply shape does not:
+# the router takes the same track past the supply shape again, since it reads the same guides and
+# fixed shapes (eco-10: the plain route kept the one such marker of the ECO route through 20 passes).
+set others {}
+foreach marker $markers {
+  if {$marker ni [supply_gaps $markers]} {
+    lappend others $marker
+  }
+}
+if {[llength $others] > 0} {
+  # The route's report reads the whole design, so it may hold the supply markers too.
+  set markers [lsort -unique [concat [supply_gaps $markers] [reroute [marker_nets $others] plain]]]
+  utl::info FLW 908 "After the plain route: [llength $markers] markers.\n[describe $markers]"
+}
+
+# Blocked gaps
+# Where a marker lies between a supply shape and a signal net, the gap grown by the layer's spacing
+# is blocked on its layer while the marker's signal nets are routed once more, so that a wire on the
+# track next to the supply shape would overlap the blockage there and the router has to leave that
+# track. A blockage that only filled the gap was not enough (eco-10: the wire stayed against it). A
+# gap between two signal nets is not blocked, since a blockage among pins takes their access away.
 set round 0
 while {[llength [supply_gaps $markers]] > 0 && $round < 2} {
   incr round
-  set gaps [supply_gaps $markers]
   set blockages {}
-  foreach marker $gaps {
+  foreach marker [supply_gaps $markers] {
     lassign $marker type layer_name box
-    # A marker on a corner or a line has no area; its blockage gets one database unit.
+    set layer [$tech findLayer $layer_name]
+    set grow [$layer getSpacing]
     lassign $box x0 y0 x1 y1
-    set x0 [expr {round($x0 * $dbu)}]
-    set y0 [expr {round($y0 * $dbu)}]
-    set x1 [expr {max(round($x1 * $dbu), $x0 + 1)}]
-    set y1 [expr {max(round($y1 * $dbu), $y0 + 1)}]
-    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+    lappend blockages [odb::dbObstruction_create $block $layer \
+      [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+      [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
   }
   utl::info FLW 909 "Round $round: [llength $blockages] gaps at supply shapes blocked."
-  set markers [reroute [marker_nets $markers] blocked_$round]
+  set markers [reroute [marker_nets [supply_gaps $markers]] blocked_$round]
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
