@@ -39,17 +39,20 @@ slice 4), the key latency, and the B0 stepping. Without the ECO stage
 endpoints, hold misses by 8.0 ps at FF and 895 pins are over the limit.
 
 After the ECO route the flow now mends the router's markers that the route
-left (`flow/scripts/eco_drc.tcl`, step `5_5_eco_drc`): each signal net that a
-marker names is routed again alone, and where a marker between a supply shape
-and a signal net stays, once more with its gap blocked. An own check measures
-M1 to M3 spacing at every edge over the whole streamed layout (`make
-metal-spacing`, runs/own_checks.rst), since sign-off's `drc` reads a draw of
-the die's windows and its deck reports no gap under 18 nm between a short
-edge, such as a via pad's, and a long one (`signoff/pending`). Eco-9's one
-router violation, M3 spacing between VSS and a signal wire at (111.41, 98.28)
-um, was not reported by sign-off's `drc`. Neither the new step nor the check has been run
-on the full design at this commit yet, so the figures below are still
-eco-9's.
+left (`flow/scripts/eco_drc.tcl`, step `5_5_eco_drc`): the signal nets of a
+marker between signal nets are routed again alone, and where a marker lies
+between a supply shape and a signal net, the gap grown by the layer's spacing
+is blocked while the signal net is routed again, and the blockage is removed.
+An own check measures M1 to M3 spacing at every edge over the whole streamed
+layout (`make metal-spacing`, runs/own_checks.rst), since sign-off's `drc`
+reads a draw of the die's windows and its deck reports no gap under 18 nm
+between a short edge, such as a via pad's side, and a long one
+(`signoff/pending`). Eco-9's one router violation was such a gap: a VSS pad
+of the M2-to-M5 via stack 15 nm from a signal wire on M3 at (111.41, 98.28)
+um, which the check reports on the unmended layout. In run eco-10 (the same
+ECO route as eco-9's) the step cleared it in 24 minutes: the router's report
+and its checker at the place read no marker. The final stage and sign-off of
+eco-10 had not ended at this commit, so the figures below are still eco-9's.
 
 What changed since full-2r, the previous best layout:
 
