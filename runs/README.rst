@@ -555,6 +555,15 @@ until a clock tree exists. Area is the core outline and the design area
      - not read
      - 1 router violation (M3 spacing) after 29 passes (70 min); LVS and DRC pass; 618 slew pins at SS; port skew 40.87 ps, passes
      - 90,899 cells; 59.2% utilization
+   * - eco-10
+     - 5c008dd
+     - eco-9's flow rebuilt from synthesis (7ac052f), then the step that mends the ECO route's last marker (ef04a9d), final stage, sign-off with --record, own checks
+     - -41.9 at sign-off (82 endpoints)
+     - -691 at sign-off
+     - met at every corner (+3.0 at FF)
+     - not read
+     - ECO route left eco-9's one M3 marker; the mending step cleared it (24 min); routing, LVS and DRC pass; no M1 to M3 gap under 18 nm (own check); 618 slew pins at SS
+     - 90,899 cells; 59.2% utilization
 
 The RTL of place-2 was that of commit 110c006 before its last change (the
 second low-ready cycle after a hold in ``phv_issue``). The hold figure of
@@ -659,3 +668,7 @@ hops). The records:
 * ``eco_9.rst``: the ECO stage's route of every signal net with the clock
   wires kept, its sign-off against full-5's, and why the stage is now on by
   default.
+* ``eco_10.rst``: eco-9's flow rebuilt from synthesis, the ECO route's one
+  marker traced to a VSS via pad 15 nm from a signal wire on M3, the own
+  spacing check on the unmended and the mended layout, the step that mends
+  it, and the sign-off without a router violation.

@@ -13,7 +13,7 @@ phv_file,hold_slack_ns,0.002969
 phv_file,max_delays_ns,0.8888
 phv_file,period_ns,0.8888
 phv_file,power_mw,132.812
-phv_file,setup_slack_ns,-0.041921
+phv_file,setup_slack_ns,-0.04192
 phv_file,synth_cells,58957
 phv_file,timed_endpoints,51104
 phv_file,wire_length_um,1.18436e+06

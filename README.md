@@ -10,9 +10,9 @@ profiles load over an asynchronous register port, and the memory crossbar's
 384-bit request bus passes through in two register stages. The block is built
 on ASAP7 for 1.125 GHz at the slow corner with OpenROAD-flow-scripts.
 
-![Routed layout, one colour per unit](runs/route/eco_9_final.png)
+![Routed layout, one colour per unit](runs/route/phv_file_final.png)
 
-Routed layout of run eco-9 (RTL of commit 5c008dd, flow of commit 7e7b8b6):
+Routed layout of run eco-10 (RTL of commit 5c008dd, flow of commit ef04a9d):
 the bank row of eight back-to-back pairs with each pair's slice logic beside
 it (blue), the metadata pair below it (green), the key crossbar (red) at the
 north, the departure logic (orange) between the crossbar and the row and in
@@ -22,23 +22,24 @@ north-west and south-west edges (grey).
 
 ## Status
 
-The design is **not signed off**. The best routed layout is run eco-9's
-(RTL of commit 5c008dd, unchanged since; flow of commit 7e7b8b6): full-5's
-placement, tree and detailed route (runs/full_5.rst), then the ECO stage
-(runs/eco_9.rst), which is now on by default. Every layout figure in the
-table below comes from eco-9 unless the table says otherwise, and `make
-signoff` on the current commit builds the same layout; `runs/signoff.csv`
-holds eco-9's figures.
+The design is **not signed off**. The best routed layout is run eco-10's
+(RTL of commit 5c008dd, unchanged since; flow of commit ef04a9d): full-5's
+placement, tree and detailed route (runs/full_5.rst), the ECO stage
+(runs/eco_9.rst), which is on by default, and the step that mends the ECO
+route's last marker (runs/eco_10.rst). Every layout figure in the table
+below comes from eco-10 unless the table says otherwise, and `make signoff`
+on the current commit builds the same layout; `runs/signoff.csv` holds
+eco-10's figures.
 
-Eco-9's sign-off passes LVS, DRC, hold at every corner and the port-register
-skew. What is open: setup at SS (-41.9 ps, 82 endpoints, 0.69 ns in all, on
-the key window's side register and the key register), 618 pins over the 100
-ps transition limit at SS, one router violation (M3 spacing to VSS in bank
-slice 4), the key latency, and the B0 stepping. Without the ECO stage
+Eco-10's sign-off (SIGNOFF OPEN) passes routing, LVS, DRC, hold at every
+corner and the port-register skew, and the own spacing check finds no gap.
+What is open: setup at SS (-41.9 ps, 82 endpoints, 0.69 ns in all, on the
+key window's side register and the key register), 618 pins over the 100 ps
+transition limit at SS, the key latency, and the B0 stepping. Without the ECO stage
 (`ECO=0`, full-5) the router is clean, but setup reads -45.8 ps on 671
 endpoints, hold misses by 8.0 ps at FF and 895 pins are over the limit.
 
-After the ECO route the flow now mends the router's markers that the route
+After the ECO route the flow mends the router's markers that the route
 left (`flow/scripts/eco_drc.tcl`, step `5_5_eco_drc`): the signal nets of a
 marker between signal nets are routed again alone, and where a marker lies
 between a supply shape and a signal net, the gap grown by the layer's spacing
@@ -47,12 +48,11 @@ An own check measures M1 to M3 spacing at every edge over the whole streamed
 layout (`make metal-spacing`, runs/own_checks.rst), since sign-off's `drc`
 reads a draw of the die's windows and its deck reports no gap under 18 nm
 between a short edge, such as a via pad's side, and a long one
-(`signoff/pending`). Eco-9's one router violation was such a gap: a VSS pad
-of the M2-to-M5 via stack 15 nm from a signal wire on M3 at (111.41, 98.28)
-um, which the check reports on the unmended layout. In run eco-10 (the same
-ECO route as eco-9's) the step cleared it in 24 minutes: the router's report
-and its checker at the place read no marker. The final stage and sign-off of
-eco-10 had not ended at this commit, so the figures below are still eco-9's.
+(`signoff/pending`, a 'tool:' row). The ECO route leaves one such gap, a VSS
+pad of the M2-to-M5 via stack 15 nm from a signal wire on M3 at (111.41,
+98.28) um, which the check reports on the unmended layout; the step clears it
+(run eco-10, runs/eco_10.rst), and sign-off's routing check and the own check
+then find none.
 
 What changed since full-2r, the previous best layout:
 
@@ -108,30 +108,30 @@ instances against the 3% allowed, most of them slew buffers. Eco-9 still
 has 8,984 pins between 80 and 100 ps at SS (`make b0-room`), so A0 does not
 yet leave B0 the room, and B0 is not signed off either.
 
-The figures below come from run eco-9 unless the last column names another run, or from the bench on the current commit's RTL.
+The figures below come from run eco-10 unless the last column names another run, or from the bench on the current commit's RTL. Eco-10 rebuilt eco-9's layout and mended its one router marker; every other figure is the same as eco-9's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.125 GHz (888.8 ps) | -41.9 ps routed and extracted (TNS -0.69 ns, 82 of 24,295 endpoints), key window side register to key register; -45.8 ps (TNS -8.11 ns) without the ECO stage | eco-9, full-5 |
+| Core clock at SS | 1.125 GHz (888.8 ps) | -41.9 ps routed and extracted (TNS -0.69 ns, 82 of 24,295 endpoints), key window side register to key register; -45.8 ps (TNS -8.11 ns) without the ECO stage | eco-10, full-5 |
 | Setup / hold uncertainty | 27 ps / 5 ps | in the constraints of both modes | sdc |
-| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | eco-9 |
-| Hold | no negative slack at any corner | met, +3.0 ps at FF, +8.9 ps at TT | eco-9 |
-| Max transition | 100 ps | 618 pins over at SS (230 TT, 168 FF), worst 365.2 ps | eco-9 |
-| Clock at port registers | within 44.4 ps of the mean (sign-off) | 40.87 ps at SS, passes | eco-9 |
-| Clock-pin slew | 60 ps at TT (sign-off) | 45.7 ps | eco-9 |
-| SLVT share | at most 25% of cells | 3.79% (3,442 of 90,899) | eco-9 |
-| Hold buffers | under 10% of cell area | 4.64% (6,585 cells, 569.6 of 12,269.0 um2) | eco-9 |
-| Outline | 1.6:1, 46% starting utilization, die at most 31,500 um2 | 216.54 x 135.54 um core (1.598), 220.86 x 139.86 um die (30,889 um2), 59.2% routed | eco-9 |
+| Port budgets | 485 / 445 / 355 / 400 ps, register port 2 ns | in the constraints; sign-off passes sdc and constrained | eco-10 |
+| Hold | no negative slack at any corner | met, +3.0 ps at FF, +8.9 ps at TT | eco-10 |
+| Max transition | 100 ps | 618 pins over at SS (230 TT, 168 FF), worst 365.2 ps | eco-10 |
+| Clock at port registers | within 44.4 ps of the mean (sign-off) | 40.87 ps at SS, passes | eco-10 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 45.7 ps | eco-10 |
+| SLVT share | at most 25% of cells | 3.79% (3,442 of 90,899) | eco-10 |
+| Hold buffers | under 10% of cell area | 4.64% (6,585 cells, 569.6 of 12,269.0 um2) | eco-10 |
+| Outline | 1.6:1, 46% starting utilization, die at most 31,500 um2 | 216.54 x 135.54 um core (1.598), 220.86 x 139.86 um die (30,889 um2), 59.2% routed | eco-10 |
 | Pin edges, routing layers | as the plan gives them, M1 to M7 | floorplan check passes | eco-9 |
-| Routing, DRC, LVS | clean | 1 router violation (M3 spacing to VSS); DRC passes; LVS passes; full-5's detailed route was clean | eco-9, full-5 |
-| Static IR drop | at most 3% per rail, 4 mW per macro | 2.76% at worst | eco-9 |
-| Power | workload activity | 132.8 mW with 4 mW a macro | eco-9 |
+| Routing, DRC, LVS | clean | no router violation; DRC passes (on sign-off's draw of 65 of 322 windows); LVS passes; no M1 to M3 gap under 18 nm over the whole die (own check) | eco-10 |
+| Static IR drop | at most 3% per rail, 4 mW per macro | 2.76% at worst | eco-10 |
+| Power | workload activity | 132.8 mW with 4 mW a macro | eco-10 |
 | Throughput | one packet every 12 cycles | 10.31 cycles per packet (bench workload); 12.00 with extractions offered in two cycles of three by a match unit that offers a refused extraction again in its next cycle | bench, RTL of the current commit |
 | Extraction request to key | at most 5 cycles | 5 cycles; 6 for an extraction accepted with an update of its context one edge after an extraction of that context (138 of 968 keys in that run) | bench, make key-latency |
 | Writeback visible to an extraction | at most 4 cycles after acceptance | at the same edge | bench |
-| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | eco-9 |
-| Size | about 50,000 cells (estimate) | 90,899 cells after layout | eco-9 |
-| Bench | self-checking, mutants, coverage | bench, mutants, coverage and gate-level simulation pass | eco-9 |
+| Scan | 16 chains, clock gating | 16 chains of 671 to 672 flops with 2 lockup latches; shift simulation passes on the routed netlist | eco-10 |
+| Size | about 50,000 cells (estimate) | 90,899 cells after layout | eco-10 |
+| Bench | self-checking, mutants, coverage | bench, mutants, coverage and gate-level simulation pass | eco-10 |
 
 Open items are listed in `signoff/pending`. Known weaknesses:
 
@@ -234,6 +234,15 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   key crossbar cells, whose selects drive 544 to 641 pins once the
   synthesized buffers are removed. Without timing-driven placement the key
   crossbar missed by 298 ps.
+- The mending step after the ECO route blocks a gap only where a supply
+  shape is one side of it; a marker between two signal nets gets a plain
+  route of its nets alone, which the flow's gcd design cleared but this
+  design has not needed. The step's router reads the whole die in its first
+  two passes (about 17 minutes and 36.5 GB). B0's flow (`flow/b0.mk`) does not
+  run the step.
+- The own spacing check judges only the 18 nm minimum of M1 to M3; the
+  larger spacings that the kit's classes for short edges ask for (25, 27 and
+  31 nm) are left to the router's end-of-line rules and are not measured.
 - Flow stages restart on a change to the content of their inputs (checksums
   in `build/flow/stamps`), not on file dates. A stamp that is created for the
   first time is dated back, so an old build folder is taken as up to date.
@@ -275,7 +284,9 @@ B0 stepping's limits would add, and M1 to M3 spacing over the whole layout); fro
 minutes on 15 cores in full-5, with 37 GB at the detailed route's peak,
 half of it in the detailed route, without the ECO stage (`ECO=0`). The ECO
 stage adds about 80 minutes: its repair took 10 minutes on full-5 and its
-route of every signal net 70 minutes at 14 threads (eco-9). `make handoff` writes the views for the top (GDS, abstract LEF,
+route of every signal net 70 minutes at 14 threads (eco-9), and the step that
+mends its last marker 24 minutes (eco-10, on a machine on which the same
+ECO route took 84 minutes). `make handoff` writes the views for the top (GDS, abstract LEF,
 netlist, a Liberty timing view at SS, TT and FF, SPEF and both modes' SDC)
 into `build/flow/handoff/A0`, and `make handoff-check` reads them back
 (doc/integration.rst).
