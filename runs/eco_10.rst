@@ -99,6 +99,11 @@ layout::
    SIGNOFF OPEN phv_file (not signed off): 26 passed; open: slack, electrical; not applicable:
    frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/phv_file.toml --only drc --seed 4`` draws another 65
+windows, one of which (window 8, M3 from x = 105.0 to 115.8 um and y = 79.3
+to 112.7 um) holds the mended place: ``PASS drc 3 of 3 items passed``. It
+was not run on the unmended layout.
+
 The routing check reads no router violation (eco-9: 1), and with it the
 open-items row for routing is removed. Every other figure is eco-9's: setup
 -41.9 ps at SS (82 endpoints, 0.69 ns), hold +3.0 ps at FF and +8.9 ps at
