@@ -226,8 +226,9 @@ Open items are listed in `signoff/pending`. Known weaknesses:
   write port (about 12 lines). They are kept as two modules because the
   macros differ in address width and the metadata slice's arrival writes
   carry a mask.
-- CI took 15 min 10 s in a clean clone with an empty home folder on this
-  machine, beside a detailed route (commit 512af98), and about 30 minutes on
+- CI took 16 min 8 s in a clean clone with an empty home folder on this
+  machine, beside a sign-off DRC run (commit 541a183), 15 min 10 s beside a
+  detailed route (commit 512af98), and about 30 minutes on
   the earlier one (1,783 s in run ci-1,
   runs/ci_1.rst), where global placement took 16.5 minutes of it. Its first
   timing-driven repair slows to about a second a net on the departure mux and
